@@ -73,6 +73,9 @@ $(eval $(call slice_stage,5_1_grt,flow/global_route.tcl,$(SLICE)/4_1_cts.odb,))
 $(eval $(call slice_stage,5_2_route,flow/detail_route.tcl,$(SLICE)/5_1_grt.odb,))
 $(eval $(call slice_stage,5_3_fill,flow/fill.tcl,$(SLICE)/5_2_route.odb,))
 
+# Detailed routing runs on eight threads, the other stages on four.
+$(SLICE)/5_2_route.odb: private THREADS := 8
+
 # FINAL FILES
 # The routed database, its DEF, netlist and SDC, and a SPEF per corner.
 $(SLICE)/sig/final: FORCE | $(SLICE)/5_3_fill.odb
@@ -81,7 +84,7 @@ $(SLICE)/sig/final: FORCE | $(SLICE)/5_3_fill.odb
 $(SLICE)/final.odb: $(SLICE)/sig/final | kit
 	@$(call run,final,$(SLICE_RUN) $(OPENROAD) flow/final.tcl)
 
-$(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/final.odb
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc: $(SLICE)/final.odb
 
 # GDS
 # KLayout streams the DEF with the kit's layer map and merges the cells'
@@ -98,19 +101,17 @@ $(SLICE)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
 	  --reference-dir $(@D) --lef-files $(SLICE_LEFS)
 
 $(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt
-	@$(call run,gds,GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz -rd design_name=rop_slice \
+	@$(call run,gds,env GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz -rd design_name=rop_slice \
 	  -rd in_def=$(SLICE)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$@.partial -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map="" \
-	  -r /opt/orfs/flow/util/def2stream.py && mv $@.partial $@)
+	  -rd out_file=$(SLICE)/final_partial.gds -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map="" \
+	  -r /opt/orfs/flow/util/def2stream.py)
+	@if grep -q 'ERROR' $(SLICE)/logs/gds.log; then grep ERROR $(SLICE)/logs/gds.log; exit 1; fi
+	mv $(SLICE)/final_partial.gds $@
 
 # PICTURE
 runs/rop_slice.png: $(SLICE)/final.gds flow/slice/picture.py
 	$(KLAYOUT) -zz -rd gds=$< -rd layer_properties=$(PLATFORM)/KLayout/asap7.lyp -rd out=$@ -r flow/slice/picture.py
 
-# The top reads views of the routed slice once it exists, and of the placed
-# one until then.
-ifneq ($(wildcard $(SLICE)/final.odb),)
-endif
 
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_6_pins.odb

@@ -93,7 +93,8 @@ report_corner_slacks
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one
 # pass. Hold keeps a margin for extraction and for flat timing at the top.
-repair_design
+unset_dont_use $scan_flop_sizes
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 8
 detailed_placement

@@ -26,6 +26,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # no scan twin, and the asynchronous flops have none either.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
+# Once the chains are stitched, timing repair may size a scan flop up: the
+# larger SDFH cells have the same pins.
+set scan_flop_sizes {SDFHx2_* SDFHx3_* SDFHx4_*}
+
 # MACROS
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef]
 set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib]

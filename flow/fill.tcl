@@ -4,8 +4,14 @@ load_design $results/5_2_route.odb $::env(SDC)
 
 # FILL
 # Every free site gets a filler, so the wells and rails run unbroken along
-# each row. Fillers carry only the rails, so the routing stays as it is.
-filler_placement [list FILLER_ASAP7_75t_[lindex $vt_flavours 0] FILLERxp5_ASAP7_75t_[lindex $vt_flavours 0]]
+# each row. Fillers carry only the rails, so the routing stays as it is. The
+# placer matches each gap's threshold implant, so every flavour in use needs
+# its own fillers.
+set fillers {}
+foreach vt $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 
 utl::teeStringBegin

@@ -5,7 +5,8 @@ load_design $results/4_1_cts.odb $::env(SDC) {ss ff}
 # ROUTING RESOURCES
 # A fifth of each layer is kept back for the detailed router's vias and
 # pin access. The kit keeps a quarter, which left a few street crossings
-# under the banks one track short.
+# under the banks one track short. Keeping M2 and M3 freer (0.45 and 0.35)
+# left the slice's global route with 932 overflows.
 set_global_routing_layer_adjustment M2-[dict get $top_routing_layer $design] 0.2
 
 # GLOBAL ROUTE
@@ -17,11 +18,14 @@ report_corner_slacks
 # REPAIR ON ROUTED PARASITICS
 # Each repair is legalized and its nets are routed again incrementally. The
 # routes around the banks are longer than placement estimated, so the
-# second round mends what the first round's reroutes moved.
+# second round mends what the first round's reroutes moved. Extracted
+# setup came out 40 ps below this estimate on the bank write paths, and
+# slews 5% over it, so both are repaired with that margin.
+unset_dont_use $scan_flop_sizes
 foreach round {1 2} {
   estimate_parasitics -global_routing
-  repair_design
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 40 -repair_tns 100
   repair_timing -hold -hold_margin 8
   global_route -start_incremental
   detailed_placement

@@ -63,7 +63,7 @@ proc reset_subtree {net entries level} {
   set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
   incr reset_buffer_count
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins [lmap entry $entries {lindex $entry 0}] \
-    -location [list $x $y] -buffer_name reset_tree_$level -net_name reset_tree_$level]
+    -location [list $x $y] -buffer_name reset_buffer_$level -net_name reset_net_$level]
   return [list [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]]
 }
 

@@ -18,6 +18,11 @@ sdc = ["constraints/rop_slice.scan.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The top's map SRAM, which the bench around the slice instantiates.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 # The slice budget: the arm's register and wire outside take 0.30 ns of each
 # port path, and the slice has the rest.
 [[timing.port]]

@@ -51,10 +51,31 @@ foreach group $groups {
 
 # A placement without pins gives the pin placer the cells' positions.
 global_placement -skip_io -density 0.6
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# The pin placer takes the M5 straps as blockages but keeps no spacing to
+# them, and a pair's 72 nm gap holds a track. Each pair of straps is kept
+# clear with a track's spacing on either side.
+set clearance [ord::microns_to_dbu 0.048]
+set strap_spans {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire yMin] <= [[$block getDieArea] yMin]} {
+        lappend strap_spans [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set exclusions {}
+foreach span [lsort -integer -index 0 $strap_spans] {
+  lassign $span x0 x1
+  lappend exclusions -exclude bottom:[ord::dbu_to_microns [expr {$x0 - $clearance}]]-[ord::dbu_to_microns [expr {$x1 + $clearance}]]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$exclusions
 
 # PIN CHECKS
 set pin_edge_y 0
+set spacing [ord::microns_to_dbu 0.024]
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
     continue
@@ -62,6 +83,12 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   if {[$box yMin] != $pin_edge_y} {
     stage_fail "pin [$bterm getName] is off the south edge"
+  }
+  foreach span $strap_spans {
+    lassign $span x0 x1
+    if {[$box xMax] > $x0 - $spacing && [$box xMin] < $x1 + $spacing} {
+      stage_fail "pin [$bterm getName] is closer to a supply strap than M5 spacing"
+    }
   }
 }
 
