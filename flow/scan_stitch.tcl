@@ -53,16 +53,20 @@ proc block_loads {net} {
 
 # CHAIN HEADS
 # A scan input that enters a hardened block comes back out of the block's
-# scan output of the same bit, and the chain's part at this level starts
-# there. Otherwise it starts at the scan input.
+# scan output of the same bit. Where that output already drives the level's
+# scan output, the chain is complete inside the block. Otherwise the chain's
+# part at this level starts there, or at the scan input if it meets no block.
 set heads {}
+set open_chains {}
 set through_blocks 0
+set complete_chains 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port "scan_in\[$chain\]"
   set head [port_net $block $port]
   set box [[$block findBTerm $port] getBBox]
   set head_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set head_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set complete 0
   foreach iterm [block_loads $head] {
     set inst [$iterm getInst]
     set block_out [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
@@ -71,6 +75,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       stage_fail "[$inst getName] has no $block_out to continue chain $chain"
     }
     set head [$out_iterm getNet]
+    if {$head ne "NULL" && [lsearch -exact [lmap bterm [$head getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+      set complete 1
+      puts "Chain $chain runs through [$inst getName] to scan_out\[$chain\]"
+      break
+    }
     if {$head eq "NULL"} {
       set head [odb::dbNet_create $block "[$inst getName]_$block_out"]
       $out_iterm connect $head
@@ -82,6 +91,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "Chain $chain runs through [$inst getName] and continues from its $block_out"
   }
   lappend heads [list $head $head_x $head_y]
+  if {$complete} {
+    incr complete_chains
+  } else {
+    lappend open_chains $chain
+  }
+}
+set open_count [llength $open_chains]
+if {$open_count == 0} {
+  stage_fail "no scan chain is left for this level's flops"
 }
 
 set flops {}
@@ -91,17 +109,17 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
-set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+set per_chain [expr {([llength $flops] + $open_count - 1) / $open_count}]
 
 # CHAIN ORDER
-set chains {}
-if {$through_blocks == 0} {
+set chains [dict create]
+if {$through_blocks == 0 && $complete_chains == 0} {
   # The flops are split at their median x into one chain per scan port. Each
   # chain runs up and down 5 um strips, starting from the split line, where
   # the scan ports are, and moving outward.
   set flops [lsort -real -index 1 $flops]
   set strip 5.0
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach chain $open_chains {
     set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     if {$chain % 2 == 0} {
       set edge [lindex $members end 1]
@@ -115,17 +133,17 @@ if {$through_blocks == 0} {
       set height [expr {$column % 2 == 0 ? $y : -$y}]
       lappend keyed [list $inst $column $height]
     }
-    lappend chains [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+    dict set chains $chain [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
   }
 } else {
-  # The chains leave the blocks near the die centre. The flops are cut by
-  # their angle about the centre into equal sectors, taken in the order of
-  # the heads' angles, so each chain stays on its block's side of the spine.
-  # Inside its sector a chain steps to the nearest flop not yet taken.
+  # The flops are cut by their angle about the die centre into equal
+  # sectors, one for each open chain, taken in the order of the heads'
+  # angles. Inside its sector a chain steps from its head to the nearest
+  # flop not yet taken.
   set centre_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
   set centre_y [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
   set angled {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach chain $open_chains {
     lassign [lindex $heads $chain] head x y
     lappend angled [list $chain [expr {atan2($y - $centre_y, $x - $centre_x)}]]
   }
@@ -142,17 +160,17 @@ if {$through_blocks == 0} {
   }
   set keyed [lsort -real -index 3 $keyed]
 
-  set sectors [lrepeat $chain_count {}]
+  set sectors [dict create]
   set sector 0
   foreach entry $angled {
     set chain [lindex $entry 0]
-    lset sectors $chain [lrange $keyed [expr {$sector * $per_chain}] [expr {($sector + 1) * $per_chain - 1}]]
+    dict set sectors $chain [lrange $keyed [expr {$sector * $per_chain}] [expr {($sector + 1) * $per_chain - 1}]]
     incr sector
   }
 
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach chain $open_chains {
     lassign [lindex $heads $chain] head x y
-    set left [lindex $sectors $chain]
+    set left [dict get $sectors $chain]
     set ordered {}
     while {[llength $left] > 0} {
       set best 0
@@ -171,7 +189,7 @@ if {$through_blocks == 0} {
       lassign $flop inst x y
       set left [lreplace $left $best $best]
     }
-    lappend chains $ordered
+    dict set chains $chain $ordered
   }
 }
 
@@ -181,8 +199,7 @@ if {$through_blocks == 0} {
 # the flop's functional net. The tie cell that held the output low is
 # removed.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set chain 0
-foreach members $chains {
+dict for {chain members} $chains {
   set previous [lindex $heads $chain 0]
   foreach member $members {
     set inst [lindex $member 0]
@@ -215,7 +232,6 @@ foreach members $chains {
     }
   }
   puts "Chain $chain: [llength $members] flops"
-  incr chain
 }
 
 save_checkpoint 3_2_stitch

@@ -1,24 +1,25 @@
-# SLICE ABSTRACT
-# The top is built against views of the placed slice until the routed one
-# exists. Each corner's Liberty is written in a session of its own, from the
-# slice's SDC without its port drivers.
+# TIMING VIEWS
+# Each corner's Liberty is written in a session of its own, from the level's
+# SDC without its port drivers. The top is built against views of the routed
+# slice.
 ABSTRACT_SOURCE := $(SLICE)/3_4_detail.odb
 
 $(SLICE)/abstract.sdc: $(SLICE_SDC)
 	grep -v set_driving_cell $< > $@
 
+# Arguments: level folder, design, SDC, source database, corner, tag, other settings.
 define abstract_view
-$(SLICE)/sig/abstract_$(1): FORCE | $(ABSTRACT_SOURCE) $(SLICE)/abstract.sdc
-	@$$(call signature,flow/top/abstract.tcl flow/common.tcl $(ABSTRACT_SOURCE) $(SLICE)/abstract.sdc,$(1))
+$(1)/sig/abstract_$(5): FORCE | $(4) $(1)/abstract.sdc
+	@$$(call signature,flow/abstract.tcl flow/common.tcl $(4) $(1)/abstract.sdc $(wildcard $(basename $(4)).spef),$(5))
 
-$(SLICE)/rop_slice_$(2).lib: $(SLICE)/sig/abstract_$(1) | kit
-	@$$(call run,abstract_$(1),DESIGN=rop_slice RESULTS=$(SLICE) SDC=$(SLICE)/abstract.sdc CORNER=$(1) \
-	  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $$(OPENROAD) flow/top/abstract.tcl)
+$(1)/$(2)_$(6).lib: $(1)/sig/abstract_$(5) | kit
+	@$$(call run,abstract_$(5),DESIGN=$(2) RESULTS=$(1) SDC=$(1)/abstract.sdc CORNER=$(5) \
+	  ABSTRACT_SOURCE=$(4) $(7) $$(OPENROAD) flow/abstract.tcl)
 endef
 
-$(eval $(call abstract_view,ss,SS))
-$(eval $(call abstract_view,tt,TT))
-$(eval $(call abstract_view,ff,FF))
+$(eval $(call abstract_view,$(SLICE),rop_slice,$(SLICE_SDC),$(ABSTRACT_SOURCE),ss,SS,))
+$(eval $(call abstract_view,$(SLICE),rop_slice,$(SLICE_SDC),$(ABSTRACT_SOURCE),tt,TT,))
+$(eval $(call abstract_view,$(SLICE),rop_slice,$(SLICE_SDC),$(ABSTRACT_SOURCE),ff,FF,))
 
 $(SLICE)/rop_slice.lef: $(SLICE)/rop_slice_SS.lib
 
@@ -61,6 +62,47 @@ $(eval $(call top_stage,3_1_place,flow/global_place.tcl,$(TOP)/2_6_pins.odb,))
 $(eval $(call top_stage,3_2_stitch,flow/scan_stitch.tcl,$(TOP)/3_1_place.odb,))
 $(eval $(call top_stage,3_3_resize,flow/resize.tcl,$(TOP)/3_2_stitch.odb,))
 $(eval $(call top_stage,3_4_detail,flow/detail_place.tcl,$(TOP)/3_3_resize.odb,))
+$(eval $(call top_stage,4_1_cts,flow/top/clock_tree.tcl,$(TOP)/3_4_detail.odb,$(wildcard flow/top/htree.tcl)))
+$(eval $(call top_stage,5_1_grt,flow/global_route.tcl,$(TOP)/4_1_cts.odb,))
+$(eval $(call top_stage,5_2_route,flow/detail_route.tcl,$(TOP)/5_1_grt.odb,))
+$(eval $(call top_stage,5_3_fill,flow/fill.tcl,$(TOP)/5_2_route.odb,))
+
+$(TOP)/5_2_route.odb: private THREADS := 8
+
+# FINAL FILES
+$(TOP)/sig/final: FORCE | $(TOP)/5_3_fill.odb
+	@$(call signature,flow/final.tcl $(TOP)/5_3_fill.odb flow/common.tcl $(TOP_SDC))
+
+$(TOP)/final.odb: $(TOP)/sig/final | kit
+	@$(call run,final,$(TOP_RUN) $(OPENROAD) flow/final.tcl)
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc: $(TOP)/final.odb
+
+# GDS
+# The slices' layout is merged from their own GDS.
+TOP_LEFS := $(SLICE_LEFS) $(PLATFORM)/lef/fakeregfile_64x64.lef $(SLICE)/rop_slice.lef
+
+$(TOP)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(SLICE)/rop_slice.lef
+	python3 /opt/orfs/flow/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(@D) --lef-files $(TOP_LEFS)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(SLICE)/final.gds
+	@$(call run,gds,env GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz -rd design_name=rop_top \
+	  -rd in_def=$(TOP)/final.def -rd in_files="$(CELL_GDS) $(abspath $(SLICE)/final.gds)" -rd seal_file="" \
+	  -rd out_file=$(TOP)/final_partial.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r /opt/orfs/flow/util/def2stream.py)
+	@if grep -q 'ERROR' $(TOP)/logs/gds.log; then grep ERROR $(TOP)/logs/gds.log; exit 1; fi
+	mv $(TOP)/final_partial.gds $@
+
+# TOP VIEWS
+$(TOP)/abstract.sdc: $(TOP_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(eval $(call abstract_view,$(TOP),rop_top,$(TOP_SDC),$(TOP)/final.odb,ss,SS,EXTRA_LIBS=$(SLICE)/rop_slice_{CORNER}.lib))
+$(eval $(call abstract_view,$(TOP),rop_top,$(TOP_SDC),$(TOP)/final.odb,tt,TT,EXTRA_LIBS=$(SLICE)/rop_slice_{CORNER}.lib))
+$(eval $(call abstract_view,$(TOP),rop_top,$(TOP_SDC),$(TOP)/final.odb,ff,FF,EXTRA_LIBS=$(SLICE)/rop_slice_{CORNER}.lib))
+
+$(TOP)/rop_top.lef: $(TOP)/rop_top_SS.lib
 
 # LAYOUT PICTURE
 PYTHON_EXE ?= python3
@@ -76,5 +118,25 @@ top-floorplan: $(TOP)/2_6_pins.odb
 top-place: $(TOP)/3_3_resize.odb
 top-detail: $(TOP)/3_4_detail.odb
 top-picture: runs/rop_top_placed.png
+top-cts: $(TOP)/4_1_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.gds
 
-.PHONY: top-synth top-floorplan top-place top-detail top-picture
+.PHONY: top-synth top-floorplan top-place top-detail top-picture top-cts top-route top-final
+
+# HAND-OFF VIEWS
+# For each level: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC.
+views: $(foreach level,$(SLICE)/rop_slice $(TOP)/rop_top,$(level).lef $(level)_SS.lib $(level)_TT.lib $(level)_FF.lib) \
+  $(foreach level,$(SLICE) $(TOP),$(level)/final.gds $(level)/final.v $(level)/final.spef $(level)/final.sdc)
+
+.PHONY: views
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off runs of both levels,
+# and the project's own checks. Outside CI: it takes hours.
+signoff: views
+	signoff run signoff/rop_slice.toml --out build/signoff/rop_slice
+	signoff run signoff/rop_top.toml --out build/signoff/rop_top
+	$(MAKE) checks
+
+.PHONY: signoff

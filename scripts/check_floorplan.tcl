@@ -347,7 +347,9 @@ proc scan_loads {net {seen {}}} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found [list block $iterm]
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
     } elseif {[is_repeater $inst] && $inst ni $seen} {
       lappend seen $inst
@@ -380,15 +382,31 @@ rule scan_chains {
     lappend faults "no scan inputs"
   }
   set lengths {}
+  set own_lengths {}
   foreach input $inputs {
     set output [string map {scan_in scan_out} $input]
     set net [[$block findBTerm $input] getNet]
     set length 0
     set ended 0
+    set blocks 0
     while {$net ne "NULL"} {
       set loads [scan_loads $net]
       set next [lsearch -all -inline -index 0 $loads flop]
       set ports [lsearch -all -inline -index 0 $loads port]
+      set block_pins [lsearch -all -inline -index 0 $loads block]
+
+      # A hardened block's chain continues from its scan output of the same bit.
+      if {[llength $next] == 0 && [llength $block_pins] == 1} {
+        set pin [lindex $block_pins 0 1]
+        set block_output [[$pin getInst] findITerm [string map {scan_in scan_out} [[$pin getMTerm] getName]]]
+        if {$block_output eq "NULL" || [$block_output getNet] eq "NULL"} {
+          lappend faults "$input ends inside [[$pin getInst] getName]"
+          break
+        }
+        incr blocks
+        set net [$block_output getNet]
+        continue
+      }
       if {[llength $next] == 0} {
         if {[lsearch -exact -index 1 $ports $output] >= 0} {
           set ended 1
@@ -419,17 +437,23 @@ rule scan_chains {
       lappend faults "$input holds $length flops, over $chain_limit"
     }
     lappend lengths $length
+    if {$blocks == 0} {
+      lappend own_lengths $length
+    }
   }
   puts "  chains $lengths"
   set missing [llength [lsearch -all [dict values $flops] 0]]
   if {$missing > 0} {
     lappend faults "$missing flops are in no chain"
   }
-  if {[llength $lengths] > 1} {
-    set longest [tcl::mathfunc::max {*}$lengths]
-    set shortest [tcl::mathfunc::min {*}$lengths]
+
+  # Chains through a block count the block's flops apart, so only the
+  # level's own chains are held to one length.
+  if {[llength $own_lengths] > 1} {
+    set longest [tcl::mathfunc::max {*}$own_lengths]
+    set shortest [tcl::mathfunc::min {*}$own_lengths]
     if {$longest - $shortest > $chain_spread * $longest} {
-      lappend faults "chain lengths differ: $lengths"
+      lappend faults "chain lengths differ: $own_lengths"
     }
   }
   set faults
