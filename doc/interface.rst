@@ -35,16 +35,18 @@ Ports
      - 1
      - south
      - Scan shift enable, holds every clock gate open
-   * - ``scan_in[7:0]``
+   * - ``scan_in[15:0]``
      - in
-     - 8
+     - 16
      - south
-     - Scan chain inputs
-   * - ``scan_out[7:0]``
+     - Scan chain inputs. Bits 7:0 feed the slice chains (bits 2k+1:2k to
+       slice k), bits 15:8 the top's own chains
+   * - ``scan_out[15:0]``
      - out
-     - 8
+     - 16
      - south
-     - Scan chain outputs, low in the RTL and connected by the stitching
+     - Scan chain outputs. Bits 7:0 come straight from the slices, bits 15:8
+       are low in the RTL and connected by the stitching
    * - ``raster_valid``
      - in
      - 1

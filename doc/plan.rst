@@ -710,16 +710,20 @@ and repair the rest with delay cells on the capture side of the slice inputs
 
 The design has full scan. ASAP7 has no scan flop with an asynchronous reset,
 which is why the flops use a synchronous one. Chains are stitched by location,
-two in each slice, and each of the eight top-level chains takes one slice
-chain and a share of the top's flops near it. ``scan_out`` is tied low in
-the RTL and connected by the flow's stitching. As stitched, chain ``2k``
-enters at ``scan_in[2k]`` and chain ``2k+1`` at ``scan_in[2k+1]``, passes
-through the slice chain of the same index in slice ``k`` and then through
-about 1,005 top flops by sector and nearest neighbour, and leaves through a
-buffer to its ``scan_out``. The slice chains hold 1,853 and 1,852 flops at
-``HOLD_DEPTH`` 48, so a top chain holds about 2,860. The scan-flush check
-shifts through every chain traced from its ``scan_out`` port (commit
-f71381c).
+and the top has sixteen of them, each under 2,000 flops:
+
+* Chains 0 to 7 are the slice chains, two in each slice. Chain ``2k`` enters
+  at ``scan_in[2k]``, runs through the slice chain of the same index in slice
+  ``k`` and leaves at ``scan_out[2k]``, and likewise for ``2k+1``. The RTL
+  connects each slice's scan ports straight to these top ports. The slice
+  chains hold 1,853 and 1,852 flops at ``HOLD_DEPTH`` 48.
+* Chains 8 to 15 hold the top's own flops, about 1,000 each, from
+  ``scan_in[8+j]`` to ``scan_out[8+j]``. ``scan_out[15:8]`` is tied low in
+  the RTL and connected by the flow's stitching.
+
+The scan-flush check shifts through every chain traced from its
+``scan_out`` port. It was last run on the earlier eight-chain stitching, in
+which each top chain continued a slice chain (commit f71381c).
 
 Sizes and margins
 =================
@@ -833,8 +837,8 @@ stand in single files in the north and south arms.
 Pins
 ----
 
-The top has 389 signal pins: 130 for raster on the north edge, 168 for
-retire on the west edge, 72 for grants on the east edge, and 19 for clock,
+The top has 405 signal pins: 130 for raster on the north edge, 168 for
+retire on the west edge, 72 for grants on the east edge, and 35 for clock,
 reset and scan on the south edge. At one pin per two tracks of M4 or M5 (0.096
 um) the raster pins need 12.5 um and the retire pins 16.1 um, both within the
 arm. The slice has 323 signal pins (144 in, 179 out), which take 31 um

@@ -4,8 +4,8 @@ module rop_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out,
 
   // RASTER
   input  logic         raster_valid,
@@ -100,7 +100,9 @@ module rop_top (
   assign grant2_data  = grant_data[2];
   assign grant3_data  = grant_data[3];
 
-  assign scan_out = '0;
+  // Bits 7:0 carry the slice chains straight through. Bits 15:8 are the
+  // top's own chains, stitched by the flow, so they are tied low here.
+  assign scan_out[15:8] = '0;
 
   // SLICE BOUNDARY SIGNALS
   logic [3:0]        ras_valid;
@@ -134,10 +136,6 @@ module rop_top (
   logic [3:0][27:0]  cfg_out_data;
   logic [3:0]        slice_swept;
   logic [3:0]        slice_busy;
-  // Slice chains are joined to the top chains at scan insertion.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][1:0]   slice_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // SLICES
   rop_slice u_slice0 (
@@ -145,7 +143,7 @@ module rop_top (
     .rst_n            (slice_rst_n[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[1:0]),
-    .scan_out         (slice_scan_out[0]),
+    .scan_out         (scan_out[1:0]),
     .ras_valid        (ras_valid[0]),
     .ras_data         (ras_data[0]),
     .ras_credit       (ras_credit[0]),
@@ -184,7 +182,7 @@ module rop_top (
     .rst_n            (slice_rst_n[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:2]),
-    .scan_out         (slice_scan_out[1]),
+    .scan_out         (scan_out[3:2]),
     .ras_valid        (ras_valid[1]),
     .ras_data         (ras_data[1]),
     .ras_credit       (ras_credit[1]),
@@ -223,7 +221,7 @@ module rop_top (
     .rst_n            (slice_rst_n[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[5:4]),
-    .scan_out         (slice_scan_out[2]),
+    .scan_out         (scan_out[5:4]),
     .ras_valid        (ras_valid[2]),
     .ras_data         (ras_data[2]),
     .ras_credit       (ras_credit[2]),
@@ -262,7 +260,7 @@ module rop_top (
     .rst_n            (slice_rst_n[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:6]),
-    .scan_out         (slice_scan_out[3]),
+    .scan_out         (scan_out[7:6]),
     .ras_valid        (ras_valid[3]),
     .ras_data         (ras_data[3]),
     .ras_credit       (ras_credit[3]),

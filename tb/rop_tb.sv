@@ -39,13 +39,13 @@ module rop_tb;
   wire  [3:0]   grant_valid;
   logic [3:0]   grant_ready;
   wire  [15:0]  grant_data [4];
-  wire  [7:0]   scan_out;
+  wire  [15:0]  scan_out;
 
   rop_top dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .scan_in(8'h00),
+    .scan_in(16'h0000),
     .scan_out(scan_out),
     .raster_valid(raster_valid),
     .raster_ready(raster_ready),

@@ -15,14 +15,14 @@ module four_state_tb;
   wire  [3:0]   retire_ready;
   wire  [3:0]   grant_valid;
   wire  [15:0]  grant_data [4];
-  wire  [7:0]   scan_out;
+  wire  [15:0]  scan_out;
 
   // Every input is driven to a known idle value. Registers and SRAMs start at X.
   rop_top dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
-    .scan_in       (8'h00),
+    .scan_in       (16'h0000),
     .scan_out      (scan_out),
     .raster_valid  (1'b0),
     .raster_ready  (raster_ready),
@@ -55,18 +55,20 @@ module four_state_tb;
 
   // CONTROL OUTPUTS
   wire [4:0]  ready_outputs = {raster_ready, retire_ready};
-  wire [16:0] control_outputs = {ready_outputs, grant_valid, scan_out};
+  wire [24:0] control_outputs = {ready_outputs, grant_valid, scan_out};
 
-  function automatic string control_names(input logic [16:0] value);
+  function automatic string control_names(input logic [24:0] value);
     string names = "";
-    string labels [17] = '{"raster_ready", "retire3_ready", "retire2_ready", "retire1_ready", "retire0_ready",
+    string labels [25] = '{"raster_ready", "retire3_ready", "retire2_ready", "retire1_ready", "retire0_ready",
                            "grant3_valid", "grant2_valid", "grant1_valid", "grant0_valid",
+                           "scan_out[15]", "scan_out[14]", "scan_out[13]", "scan_out[12]",
+                           "scan_out[11]", "scan_out[10]", "scan_out[9]", "scan_out[8]",
                            "scan_out[7]", "scan_out[6]", "scan_out[5]", "scan_out[4]",
                            "scan_out[3]", "scan_out[2]", "scan_out[1]", "scan_out[0]"};
     logic bit_value;
     // Icarus misreads $isunknown on a bit selected by an expression.
-    for (int bit_index = 0; bit_index < 17; bit_index++) begin
-      bit_value = value[16 - bit_index];
+    for (int bit_index = 0; bit_index < 25; bit_index++) begin
+      bit_value = value[24 - bit_index];
       if (bit_value !== 1'b0 && bit_value !== 1'b1)
         names = {names, " ", labels[bit_index], "=", (bit_value === 1'bz) ? "z" : "x"};
     end

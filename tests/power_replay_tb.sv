@@ -7,7 +7,7 @@ module power_replay_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         scan_en = 1'b0;
-  logic [7:0]   scan_in = '0;
+  logic [15:0]  scan_in = '0;
   logic         raster_valid = 1'b0;
   logic [127:0] raster_data = '0;
   logic [3:0]   retire_valid = '0;
@@ -17,7 +17,7 @@ module power_replay_tb;
   wire  [3:0]   retire_ready;
   wire  [3:0]   grant_valid;
   wire  [15:0]  grant_data [4];
-  wire  [7:0]   scan_out;
+  wire  [15:0]  scan_out;
 
   rop_top dut (
     .clk           (clk),
@@ -66,7 +66,7 @@ module power_replay_tb;
   logic         next_clk;
   logic         next_rst_n;
   logic         next_scan_en;
-  logic [7:0]   next_scan_in;
+  logic [15:0]  next_scan_in;
   logic         next_raster_valid;
   logic [127:0] next_raster_data;
   logic         next_retire0_valid;
