@@ -1,0 +1,101 @@
+First top clock tree with the scripted H-tree
+=============================================
+
+``flow/top/clock_tree.tcl`` builds the top's tree on the detailed placement
+of RTL ``26f9bab``, with the H-tree in ``flow/top/htree.tcl``. The H-tree is
+placed and fixed by script: a root buffer at the ``clk`` pin, a trunk up the
+south arm to a centre buffer, and five branches from the centre. Each branch
+has a gate (or a stand-in), a driver, two wire runs of 38.1 um with a buffer
+between them, and a tap buffer, all BUFx12f LVT apart from the gates. The
+four slice branches run along the east-west arm and turn to the slice's
+clock pin, mirror images of each other. The spine branch runs up the north
+arm and folds back at its middle buffer, so its tap is at the centre.
+
+The slice gates stand at the root of their arms at the centre. The spine
+gate stands at the spine tap, with the always-on group beside it on the
+ungated tap, and a BUFx2 RVT takes the gate's place at the root of the
+spine branch (within 3 ps of the ICGx1 RVT at SS and FF with the same
+load). The tree below the spine tap is built by ``clock_tree_synthesis
+-clk_nets`` on the spine gate's net and the always-on net, and each of the
+424 leaf gates drives its registers through one buffer of its own.
+
+These runs read timing views of the routed slice written to a scratch folder
+(``clk`` pin 11.1 fF, clock tree path 171.5 to 257.2 ps at SS). The views in
+``build/rop_slice`` are of the placed slice, whose ``clk`` pin loads the tap
+with 1,003.7 fF and which carry no insertion, so a tap and the timing across
+the slice boundary mean little with them.
+
+Lines from the log::
+
+    H-tree: branch length 76.27 um, taps clkbuf_htree_slice0_tap/Y ... clkbuf_htree_spine_tap/Y
+    [INFO CTS-0011]  Clock net "clknet_spine_gate" for macros has 428 sinks.
+    [INFO CTS-0033] Balancing latency for clock
+    [WARNING CTS-0179] No paths found for pin rst_sync_n$_DFF_PN0_/CLK.
+    direct registers: 465.9 ps against 533.8 ps
+    Added 4 delay buffers at the root of the register tree
+    tap spread built ss: 10.1 ps
+    tap spread built ff: 3.8 ps
+
+Taps
+----
+
+=========================  =========  =========
+tap pin                    SS (ps)    FF (ps)
+=========================  =========  =========
+clkbuf_htree_slice0_tap/Y  212.6      130.1
+clkbuf_htree_slice1_tap/Y  208.8      128.2
+clkbuf_htree_slice2_tap/Y  212.6      130.1
+clkbuf_htree_slice3_tap/Y  208.8      128.2
+clkbuf_htree_spine_tap/Y   202.5      126.3
+spread                     10.1       3.8
+=========================  =========  =========
+
+The spine tap is the earliest because its load (the spine gate and one
+buffer) is lighter than a slice pin. The east taps are 3.8 ps ahead of the
+west ones at SS, since the buffers' input and output pins lie on the same
+side of every cell and so are not mirrored.
+
+Problems and fixes
+------------------
+
+- ``global_connect`` skips cells marked do-not-touch (``ODB-0383``), so the
+  H-tree's buffers first had no supply. The supply is now connected before
+  the tree's cells and nets are marked.
+- With ``-clk_nets`` the tree builder names no clock when it balances
+  latency, finds no path at any sink (``CTS-0179``) and inserts no delay. It
+  also splits the spine gate's net into a tree for the 428 leaf gates and a
+  tree for 1,072 registers and SRAM buffers. The script therefore delays the
+  register tree at its root, and the always-on group at its own root, until
+  their mean SS arrival is within 10 ps of the gated registers' mean.
+- The tree builder gave each leaf gate's net a root and a leaf buffer. One
+  buffer at the registers' centre serves as well and is a level less.
+
+Results and what is open
+------------------------
+
+===============================================  ==============  ==============
+figure (SS, placement parasitics)                first tree      clustering 20
+===============================================  ==============  ==============
+spine gate to leaf gate clock pins, mean         187 ps          (see below)
+top registers, earliest to latest                490.9-660.9 ps  see below
+top registers, mean                              552.5 ps        533.8 ps
+delay buffers, register tree / always-on         4 / 8           4 / 7
+===============================================  ==============  ==============
+
+The tree below the spine tap is far too deep. The leaf gates' clock pins
+arrive 187 ps after the spine gate's driver, and a gated register another
+65 ps later, so the spine's registers sit 290 to 460 ps below the tap
+against 171 to 257 ps inside a slice. Flat, that gives an insertion of
+about 660 ps (limit 595) and a skew near 280 ps (limit 100). The tap spread
+meets its 15 ps at both corners.
+
+Not done or not checked:
+
+- The timing repair of the full stage had not finished when this record was
+  written. Setup after the tree was WNS -186.0 ps at SS, hold WNS -153.2 ps
+  at SS and -122.6 ps at FF, most of it from the spine's late clock.
+- The H-tree nets are given to the global router as clock nets on M6 and M7
+  (``set_routing_layers -clock M6-M7``, which holds for non-leaf clock nets).
+  The global route stage sets the clock layers back to M2 to M7 when it
+  loads the design, so the stage's own route does not keep them there yet.
+- The flat clock check, with the tap pins above, was not run.
