@@ -76,26 +76,35 @@ Results and what is open
 ===============================================  ==============  ==============
 figure (SS, placement parasitics)                first tree      clustering 20
 ===============================================  ==============  ==============
-spine gate to leaf gate clock pins, mean         187 ps          (see below)
-top registers, earliest to latest                490.9-660.9 ps  see below
+top registers, earliest to latest                490.9-660.9 ps  479.3-623.7 ps
 top registers, mean                              552.5 ps        533.8 ps
+top registers at FF, earliest to latest          295.7-426.2 ps  282.0-375.9 ps
+setup WNS at SS before repair                    -186.0 ps       -192.7 ps
+hold WNS at SS / FF before repair                -153.2 / -122.6  -108.6 / -71.8
 delay buffers, register tree / always-on         4 / 8           4 / 7
 ===============================================  ==============  ==============
 
-The tree below the spine tap is far too deep. The leaf gates' clock pins
-arrive 187 ps after the spine gate's driver, and a gated register another
-65 ps later, so the spine's registers sit 290 to 460 ps below the tap
+The second column is the committed script, with sink and macro clusters of
+up to 20 and 30 within 80 um. The tree below the spine tap is far too deep.
+In the first tree the leaf gates' clock pins arrived 187 ps after the spine
+gate's driver, and a gated register another 65 ps later. With the larger
+clusters the spine's registers sit 277 to 421 ps below the tap at SS,
 against 171 to 257 ps inside a slice. Flat, that gives an insertion of
-about 660 ps (limit 595) and a skew near 280 ps (limit 100). The tap spread
-meets its 15 ps at both corners.
+about 624 ps (limit 595) and a skew near 240 ps (limit 100). The tap spread
+meets its 15 ps at both corners. The next step is a shallower tree from the
+spine gate to the leaf gates, or delay ahead of each slice's clock pin to
+match the spine, within the insertion limit.
 
 Not done or not checked:
 
-- The timing repair of the full stage had not finished when this record was
-  written. Setup after the tree was WNS -186.0 ps at SS, hold WNS -153.2 ps
-  at SS and -122.6 ps at FF, most of it from the spine's late clock.
+- The timing repair of the full stage did not finish: ``repair_timing
+  -setup`` made no progress in ten minutes on 1,414 failing endpoints, most
+  of them made by the spine's late clock, and the run was stopped. No
+  ``4_1_cts.odb`` was written, so buffer counts after repair are unknown.
 - The H-tree nets are given to the global router as clock nets on M6 and M7
   (``set_routing_layers -clock M6-M7``, which holds for non-leaf clock nets).
   The global route stage sets the clock layers back to M2 to M7 when it
   loads the design, so the stage's own route does not keep them there yet.
+  A scratch global route of the tree with the M6 to M7 clock layers was
+  stopped in pin access, so the layers were not seen in a route.
 - The flat clock check, with the tap pins above, was not run.
