@@ -359,10 +359,11 @@ high from edge ``n + 3``. Which path a retire takes depends on the map's row
 cache and is not visible at the ports. A colliding quad has no bound, since
 it waits for other quads.
 
-The bound is for a settled quad. As built, a retire transferred one edge
-after its quad's raster transfer is granted at edge ``n + 9``. The first
-raster quad after reset waits one cycle after it sets the map row, which
-adds a cycle to its settling.
+The bound is for a settled quad. As built, a retire transferred one edge after
+its quad's raster transfer is granted at edge ``n + 13``, since it is held
+aside until its quad settles and then always takes the slice path. The first
+raster quad after reset waits one cycle after it sets the map row, which adds
+a cycle to its settling.
 
 Throughput
 ==========

@@ -210,13 +210,13 @@ read.
 
 The retire crossbar looks the tag up in a row cache of two lines. If the row
 is cached, the bit is clear and fewer than two map grants of the port are
-outstanding, the grant is written now, and the slice only clears ``head`` by
-a masked write. All other retires, cache misses included, take the slice
-read path. A miss also starts a fill of the row, which takes two cycles.
-Every bit set is written through to a cached copy of its row, and a row
-clear clears the cached copy. Sets and clears wait while a fill is under
-way, and one that falls in the cycle in which the fill is launched is merged
-into it.
+outstanding, the grant is written now, and the slice only clears ``head`` by a
+masked write. All other retires, cache misses and re-injected retires
+included, take the slice read path. A miss also starts a fill of the row,
+which takes two cycles. Every bit set is written through to a cached copy of
+its row, and a row clear clears the cached copy. Sets and clears wait while a
+fill is under way, and one that falls in the cycle in which the fill is
+launched is merged into it.
 
 This is safe because a retire is fenced until its own quad has settled (see
 below). A settled quad whose primitive bit is clear did not collide and is
@@ -282,13 +282,15 @@ slot for another tile, whether by claiming it or by passing as resident. At
 most one slot is claimed a cycle, by the oldest lane that needs one. A quad
 whose slot holds another tile waits, and the raster stream waits behind it.
 
-The resident-tile and drain lookups are made a cycle ahead, for the head beat
-and the beat behind it. The last claim and the quads issued since are folded
-in through registered lane pairs, so the stage acts on the same state as a
-direct lookup. Conflicts between lanes of one beat, and a lane's wait on an
-older pending quad of its slice, are registered lane pairs too. The drain
-state is one cycle old, so a drained slot can be claimed one cycle later
-than a direct lookup would allow, which is the safe side.
+The drain lookups are made a cycle ahead, for the head beat and the beat
+behind it. The resident tile is looked up once for each beat, in the cycle in
+which the beat arrives as the head, else while it waits behind the head, and
+the head beat then carries its match forward. The last claim and the quads
+issued since are folded in through registered lane pairs, so the stage acts on
+the same state as a direct lookup. Conflicts between lanes of one beat, and a
+lane's wait on an older pending quad of its slice, are registered lane pairs
+too. The drain state is one cycle old, so a drained slot can be claimed one
+cycle later than a direct lookup would allow, which is the safe side.
 
 A slice's busy vector shows a quad from the cycle after the quad leaves the
 crossbar register, so the two conditions together leave no cycle in which a
@@ -594,15 +596,18 @@ lane that fails. A quad gets its fence entry when it issues.
 Retire path
 -----------
 
-A retire passes the port skid buffer (two entries, registered ready), then
-one queue per slice at each port (two entries). Each slice chooses among its
-four port queues by round robin, with settled fence retires first. The chosen
+A retire passes the port skid buffer (two entries, registered ready), then one
+queue per slice at each port (two entries). Each slice chooses among its four
+port queues by round robin, with settled fence retires first. The chosen
 retire is compared with its slice's fence table, looked up in the map, and
 sent either to the grant FIFO with a clear to the slice, or to the slice's
-retire FIFO. Every choice needs a retire credit. A port's head moves into its
-slice queue when that queue frees an entry in the same cycle. The round
-robin, the credit check and the chosen queue's head are registered from the
-next queue state, which adds no latency.
+retire FIFO. Only the head of a port queue is looked up in the map. A
+re-injected retire always goes to the slice's retire FIFO. Looking it up would
+put the fence table's settle state, the row lookup and the map-path decision
+in one cycle, which is too long for the clock. Every choice needs a retire
+credit. A port's head moves into its slice queue when that queue frees an
+entry in the same cycle. The round robin, the credit check and the chosen
+queue's head are registered from the next queue state, which adds no latency.
 
 While ``grantK_ready`` is held low, slice K stops granting and its retire
 FIFO and queues fill. A retire port then stops once its head is a retire for
@@ -617,9 +622,9 @@ so the grant can be transferred at the eighth, on the map path at the third
 (``+test=latency``). The eighth edge is the bound of the interface
 specification (Latency), and it leaves no room for a further register stage
 on the west or east arm on this path. The bound is for a settled quad. A
-retire that follows its quad's acceptance by one cycle is granted at the
-ninth edge, and such a retire is held aside as the interface specification
-allows.
+retire that follows its quad's acceptance by one cycle is held aside as the
+interface specification allows, and re-injected on the slice path, so it is
+granted at the thirteenth edge.
 
 Head checks
 -----------

@@ -142,6 +142,20 @@ module overlap_queue (
     return {any5[0] | any5[1], any5[0] ? {1'b0, at5[0]} : {1'b1, at5[1]}};
   endfunction
 
+  // Slots are decoded in two halves of three bits. A 64-way read is a
+  // one-hot select on the decoded slot, which maps to far fewer cells than a
+  // mux tree.
+  function automatic logic [63:0] slot_decode(input logic valid, input logic [5:0] slot);
+    logic [7:0] high;
+    logic [7:0] low;
+    for (int k = 0; k < 8; k++) begin
+      high[k] = valid && (slot[5:3] == 3'(k));
+      low[k]  = slot[2:0] == 3'(k);
+    end
+    for (int n = 0; n < 64; n++) begin
+      slot_decode[n] = high[n / 8] && low[n % 8];
+    end
+  endfunction
 
   // PORT VIEWS
   logic [31:0]  report_in [4];
@@ -200,7 +214,6 @@ module overlap_queue (
   logic [35:0]  append_report;
   logic [5:0]   append_slot;
   logic [8:0]   append_tail;
-  logic         append_empty;
   logic         alloc_found;
   logic [1:0]   alloc_sram;
   logic [8:0]   alloc_ptr;
@@ -260,12 +273,23 @@ module overlap_queue (
     pick_tail_slot = pick_report[27:22];
   end
 
+  // Tail of the picked report's slot
+  logic [63:0]  pick_tail_slots;
+  logic [8:0]   pick_tail;
+
+  always_comb begin
+    pick_tail_slots = slot_decode(1'b1, pick_tail_slot);
+    pick_tail       = '0;
+    for (int n = 0; n < 64; n++) begin
+      pick_tail = pick_tail | ({9{pick_tail_slots[n]}} & tail_q[n]);
+    end
+  end
+
   always_comb begin
     append_slice  = cand_slice_q;
     append_report = cand_report_q;
     append_slot   = append_report[27:22];
     append_tail   = cand_tail_q;
-    append_empty  = head_q[append_slot] == append_tail;
 
     alloc_found = 1'b0;
     alloc_sram  = '0;
@@ -313,7 +337,7 @@ module overlap_queue (
         if (append && (append_slot == pick_tail_slot)) begin
           cand_tail_q <= alloc_ptr;
         end else begin
-          cand_tail_q <= tail_q[pick_tail_slot];
+          cand_tail_q <= pick_tail;
         end
       end
       if (load) begin
@@ -347,6 +371,18 @@ module overlap_queue (
     pick_slot = first_upper[6] ? first_upper[5:0] : first_any[5:0];
   end
 
+  // Head of the picked slot
+  logic [63:0]  pick_slots;
+  logic [8:0]   pick_head;
+
+  always_comb begin
+    pick_slots = slot_decode(pick, pick_slot);
+    pick_head  = '0;
+    for (int n = 0; n < 64; n++) begin
+      pick_head = pick_head | ({9{pick_slots[n]}} & head_q[n]);
+    end
+  end
+
   // Read data: a release or a check of the slot loaded two cycles earlier.
   logic [1:0]   head_slice;
   logic         send;
@@ -377,7 +413,7 @@ module overlap_queue (
       if (pick) begin
         pick_last_q <= pick_slot;
         rd_pop_q    <= pop_q[pick_slot];
-        rd_ptr_q    <= head_q[pick_slot];
+        rd_ptr_q    <= pick_head;
         rd_slot_q   <= pick_slot;
       end
       ld_q <= rd_q;
@@ -405,22 +441,22 @@ module overlap_queue (
   logic [63:0]  done_slots;
   logic [63:0]  released_slots;
   logic [63:0]  wake_slots;
+  logic [63:0]  append_slots;
+  logic [63:0]  load_slots;
 
+  // A slot has one check at a time, so at most one slice reports it done.
   always_comb begin
     done_slots     = '0;
     released_slots = '0;
     wake_slots     = '0;
     for (int s = 0; s < 4; s++) begin
-      for (int n = 0; n < 64; n++) begin
-        if (chk_done[s] && (done_slot[s] == 6'(n))) begin
-          done_slots[n]     = 1'b1;
-          released_slots[n] = chk_released[s];
-        end
-        if ((wake_clear_valid[s] && (clear_slot[s] == 6'(n))) || (wake_park_valid[s] && (park_slot[s] == 6'(n)))) begin
-          wake_slots[n] = 1'b1;
-        end
-      end
+      done_slots     = done_slots | slot_decode(chk_done[s], done_slot[s]);
+      released_slots = released_slots | slot_decode(chk_done[s] && chk_released[s], done_slot[s]);
+      wake_slots     = wake_slots | slot_decode(wake_clear_valid[s], clear_slot[s])
+                       | slot_decode(wake_park_valid[s], park_slot[s]);
     end
+    append_slots = slot_decode(append, append_slot);
+    load_slots   = slot_decode(ld_q, ld_slot_q);
   end
 
   // LIST STATE
@@ -446,18 +482,18 @@ module overlap_queue (
       end
 
       for (int n = 0; n < 64; n++) begin
-        if (append && (append_slot == 6'(n))) begin
+        if (append_slots[n]) begin
           tail_q[n] <= alloc_ptr;
         end
 
         // a release advances the head to the entry that its read returned
-        if (ld_q && ld_pop_q && (ld_slot_q == 6'(n))) begin
+        if (load_slots[n] && ld_pop_q) begin
           head_q[n] <= read_word[8:0];
         end
 
         // The check of a new head reads its entry no earlier than two edges
         // after the append decision, so the entry's write has landed.
-        if (pick && (pick_slot == 6'(n))) begin
+        if (pick_slots[n]) begin
           if (pop_q[n]) begin
             pop_q[n] <= 1'b0;
           end else begin
@@ -465,7 +501,7 @@ module overlap_queue (
             busy_q[n] <= 1'b1;
           end
         end
-        if ((ld_q && ld_slot_q == 6'(n)) && (ld_pop_q || drop)) begin
+        if (load_slots[n] && (ld_pop_q || drop)) begin
           busy_q[n] <= 1'b0;
         end
         if (done_slots[n]) begin
@@ -475,8 +511,9 @@ module overlap_queue (
             busy_q[n] <= 1'b0;
           end
         end
-        if ((append && (append_slot == 6'(n)) && append_empty) || wake_slots[n]
-            || ((ld_q && ld_slot_q == 6'(n)) && (ld_pop_q || drop))) begin
+        // The candidate's tail is its slot's tail, so an append finds the
+        // list empty exactly when the slot's head and tail are equal.
+        if ((append_slots[n] && !nonempty[n]) || wake_slots[n] || (load_slots[n] && (ld_pop_q || drop))) begin
           need_q[n] <= 1'b1;
         end
       end

@@ -166,11 +166,14 @@ module retire_in (
   end
 
   // MAP LOOKUP
+  // Only the queue head is looked up. A re-injection always takes the slice
+  // path, which grants any retire, so the fence's settle logic stays out of
+  // the lookup and the map-path count.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      lookup_tag[s]  = chosen[s][39:28];
-      lookup_miss[s] = choose[s] && !fence_hit[s] && !lookup_hit[s];
-      map_path[s]    = lookup_hit[s] && !lookup_bit[s] && (map_count_q[s] != 2'(MAP_SHARE));
+      lookup_tag[s]  = candidate[s][39:28];
+      lookup_miss[s] = probe_valid[s] && !probe_hit[s] && !lookup_hit[s];
+      map_path[s]    = !choose_reinject[s] && lookup_hit[s] && !lookup_bit[s] && (map_count_q[s] != 2'(MAP_SHARE));
     end
   end
 

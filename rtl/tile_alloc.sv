@@ -42,19 +42,51 @@ module tile_alloc (
   // is chosen after the register, because the choice waits for the issue.
   // What this cycle's issue changes is registered with them: a claim of the
   // lane's slot and its tile, and a quad entering the crossbar register.
-  logic [3:0]   next_match [2];
+  // The resident tile is looked up once for each beat, in the cycle it
+  // arrives as the head, else while it waits behind the head. The head beat
+  // then carries its match forward with each claim folded in.
+  logic [3:0]   lookup_match;
   logic [3:0]   next_idle [2];
   logic [3:0]   same_slot [2][4];     // [place][head lane], bit per lane of the place
   logic [3:0]   same_tile [2][4];
   logic [3:0]   other_tile [2][4];    // [place][older lane], same slot, another tile
+  logic         known_q;
 
-  for (genvar b = 0; b < 2; b++) begin : g_lookup
+  // A lookup is a one-hot select on the decoded slot, which maps to far
+  // fewer cells than a 64-way mux tree. The slot is decoded in two halves.
+  function automatic logic [63:0] slot_decode(input logic [5:0] slot);
+    logic [7:0] high;
+    logic [7:0] low;
+    for (int k = 0; k < 8; k++) begin
+      high[k] = slot[5:3] == 3'(k);
+      low[k]  = slot[2:0] == 3'(k);
+    end
+    for (int n = 0; n < 64; n++) begin
+      slot_decode[n] = high[n / 8] && low[n % 8];
+    end
+  endfunction
+
+  for (genvar i = 0; i < 4; i++) begin : g_lookup
+    logic [9:0]  lane;
+    logic [63:0] select;
+    logic [3:0]  resident;
+
+    assign lane   = known_q ? next[1][i] : next[0][i];
+    assign select = slot_decode(lane[5:0]);
+
+    always_comb begin
+      resident = '0;
+      for (int n = 0; n < 64; n++) begin
+        resident = resident | ({4{select[n]}} & resident_q[n]);
+      end
+    end
+
+    assign lookup_match[i] = resident == lane[9:6];
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_idle
     for (genvar i = 0; i < 4; i++) begin : g_lane
-      logic [9:0] lane;
-
-      assign lane             = next[b][i];
-      assign next_match[b][i] = resident_q[lane[5:0]] == lane[9:6];
-      assign next_idle[b][i]  = idle[lane[5:0]] && !next_inflight[b][i];
+      assign next_idle[b][i] = ((slot_decode(next[b][i][5:0]) & idle) != '0) && !next_inflight[b][i];
     end
   end
 
@@ -71,7 +103,6 @@ module tile_alloc (
     end
   end
 
-  logic         known_q;
   logic         second_q;             // the head beat was the one behind it
   logic [3:0]   match_q [2];
   logic [3:0]   idle_q [2];           // drained but for the quads issued since
@@ -95,10 +126,11 @@ module tile_alloc (
         end
       end
     end else begin
-      known_q  <= next_known;
-      second_q <= next_second;
+      known_q    <= next_known;
+      second_q   <= next_second;
+      match_q[0] <= known_q ? match : lookup_match;
+      match_q[1] <= lookup_match;
       for (int b = 0; b < 2; b++) begin
-        match_q[b] <= next_match[b];
         idle_q[b]  <= next_idle[b];
         for (int i = 0; i < 4; i++) begin
           logic claimed;
