@@ -27,7 +27,7 @@ configuration decoder and ring, and the clock control.
 
 The block is built in ASAP7 at 850 MHz as one top level with four instances of
 one hardened slice, planned at about 94,000 cells and 37 SRAM macros in all.
-As built it has about 110,000 cells (Sizes and margins). What is
+As built it has about 106,000 cells (Sizes and margins). What is
 seen at the ports is specified in the Jyvaskyla-ROP interface specification.
 
 .. list-table::
@@ -811,13 +811,15 @@ The top is dominated by flops (fence tables, head registers, grant FIFOs,
 retire queues), and its average cell is likely nearer the upper figure.
 
 The built spine and die depart from these estimates, because the top's own
-logic is about 42,300 cells at synthesis (commit 26f9bab), about three times
-the 14,000 estimated. At the planned width (23.76 um on the 2.16 um grid)
-global placement needed 86% density. We widened the spine on that grid
-until the placed cells filled about 62% of the spine rows, and pipelining
-the spine's long paths added 13% of cell area on the way. The arms are
-103.68 um long, set by the south SRAM column with its halos and the clock,
-reset and scan cells below it, so the die is 2 x 103.68 + 32.40 = 239.76 um.
+logic was about 42,300 cells at synthesis (commit 26f9bab), about three times
+the 14,000 estimated. It is about 39,200 cells since the slot lookups were
+reworked (commit 6d70395), and the spine keeps its width. At the planned width
+(23.76 um on the 2.16 um grid) global placement needed 86% density. We widened
+the spine on that grid until the placed cells filled about 62% of the spine
+rows, and pipelining the spine's long paths added 13% of cell area on the way.
+The arms are 103.68 um long, set by the south SRAM column with its halos and
+the clock, reset and scan cells below it, so the die is 2 x 103.68 + 32.40 =
+239.76 um.
 
 .. list-table:: Top as placed (commit 8932b2d, RTL 26f9bab)
    :header-rows: 1
@@ -834,10 +836,12 @@ reset and scan cells below it, so the die is 2 x 103.68 + 32.40 = 239.76 um.
    * - Setup WNS, TNS at SS after detailed placement
      - -76.6 ps, -0.31 ns
 
-The timing is with ideal clocks and slice views from a placed, unrouted
-slice, so it is an estimate. The slices sit mirrored at the corners with
-their pin edges on the east-west arm, and the overlap queue and map SRAMs
-stand in single files in the north and south arms.
+The timing is with ideal clocks and slice views from a placed, unrouted slice,
+so it is an estimate. At RTL 6d70395 the same stages give setup WNS -2.4 ps
+and TNS -0.03 ns at SS after detailed placement, on a path from the retire
+choice through the fence probe into a parked handle. The slices sit mirrored
+at the corners with their pin edges on the east-west arm, and the overlap
+queue and map SRAMs stand in single files in the north and south arms.
 
 Pins
 ----
@@ -1093,10 +1097,10 @@ counted the cells. Each hold entry costs about 90 cells.
      - -3,985
 
 The slice is smaller than planned at every accepted depth, so we build it at
-48, the nearest. The slice flow's synthesis at that depth gives 16,819
-cells (commit 9c2f4ca). The top's own logic is about 42,300 cells at
-synthesis (commit 26f9bab), about three times the 14,000 planned, which is
-why the spine and die are wider than derived above (Spine and die).
+48, the nearest. The slice flow's synthesis at that depth gives 16,819 cells
+(commit 9c2f4ca). The top's own logic is about 39,200 cells at synthesis
+(commit 6d70395), nearly three times the 14,000 planned, which is why the
+spine and die are wider than derived above (Spine and die).
 
 Protocol models
 ===============
