@@ -51,6 +51,24 @@ proc block_loads {net} {
   return $found
 }
 
+# Ports that a net reaches directly or through buffers and inverters.
+proc port_loads {net} {
+  set found [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[port_loads [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
 # CHAIN HEADS
 # A scan input that enters a hardened block comes back out of the block's
 # scan output of the same bit. Where that output already drives the level's
@@ -75,7 +93,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       stage_fail "[$inst getName] has no $block_out to continue chain $chain"
     }
     set head [$out_iterm getNet]
-    if {$head ne "NULL" && [lsearch -exact [lmap bterm [$head getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+    if {$head ne "NULL" && [lsearch -exact [port_loads $head] "scan_out\[$chain\]"] >= 0} {
       set complete 1
       puts "Chain $chain runs through [$inst getName] to scan_out\[$chain\]"
       break

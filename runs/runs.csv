@@ -6,3 +6,4 @@ top-place-30um,893f1dd,rop_top,detailed placement,-314.9,-783500,,,,
 top-place-32um-6eda26d,3664561,rop_top,detailed placement,-19.9,-200,,,,
 top-place-32um-42e7b42,ecf282c,rop_top,detailed placement,-142.9,-67700,,,,
 top-place-32um-26f9bab,8932b2d,rop_top,detailed placement,-76.6,-310,,,,6820
+top-place-32um-6d70395,d0d14d5,rop_top,detailed placement,-1.8,-12.8,,,,46803
