@@ -12,8 +12,18 @@
     "rtl/rop_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rop_tb",
     "files": [
@@ -35,14 +45,40 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=overlap +seed=1",
+      "+test=limits +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=slots +seed=4",
+      "+test=reset +seed=5",
+      "+test=idle +seed=6",
+      "+test=latency",
+      "+test=directed",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=random +seed=13"
+    ],
     "instance": "dut.u_slice0"
   },
   "spec": "doc/plan.rst",
   "model": "model/rop_model_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rop_slice.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rop_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
