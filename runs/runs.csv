@@ -7,3 +7,6 @@ top-place-32um-6eda26d,3664561,rop_top,detailed placement,-19.9,-200,,,,
 top-place-32um-42e7b42,ecf282c,rop_top,detailed placement,-142.9,-67700,,,,
 top-place-32um-26f9bab,8932b2d,rop_top,detailed placement,-76.6,-310,,,,6820
 top-place-32um-6d70395,d0d14d5,rop_top,detailed placement,-1.8,-12.8,,,,46803
+slice-grt-adjust045,c7f1f29,rop_slice,global route trial,,,,932,,
+slice-grt-2,c7f1f29,rop_slice,global route,30.0,0,7.9,0,,5521
+slice-route-2,c7f1f29,rop_slice,final (extracted),19.3,0,4.8,0,0,5521
