@@ -2,7 +2,7 @@
 # Each corner's Liberty is written in a session of its own, from the level's
 # SDC without its port drivers. The top is built against views of the routed
 # slice.
-ABSTRACT_SOURCE := $(SLICE)/3_4_detail.odb
+ABSTRACT_SOURCE := $(SLICE)/final.odb
 
 $(SLICE)/abstract.sdc: $(SLICE_SDC)
 	grep -v set_driving_cell $< > $@

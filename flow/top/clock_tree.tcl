@@ -80,59 +80,147 @@ lassign [$spine_gate getLocation] x y
 $spine_driver setLocation [expr {$x + [[$spine_gate getMaster] getWidth]}] $y
 $spine_driver setPlacementStatus PLACED
 
-# LEAF GATES
-# Each leaf gate drives its registers through one buffer at their centre,
-# which is a level less than the tree builder gives them.
+# LEAF GATE SPLITTING
+# A leaf gate of many registers spread over the spine needs a deep tree of
+# its own. Its registers are cut by halving the longer side of their box
+# until each group holds at most 24, and every group but the first gets a
+# copy of the gate at its centre, on the same clock, enable and test enable.
+proc split_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap entry $sinks {lindex $entry 1}]
+  set ys [lmap entry $sinks {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set arm_gates [concat $slice_gates [list $spine_gate]]
+set leaf_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_copies 0
 set leaf_gates {}
-foreach net [list $spine_root_net $always_on_net] {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend leaf_gates $inst
-    }
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $arm_gates} {
+    lappend leaf_gates $inst
   }
 }
-set leaf_count 0
 foreach gate $leaf_gates {
+  $gate swapMaster $leaf_gate_master
   set gated_net [[$gate findITerm GCLK] getNet]
-  if {$gated_net eq "NULL" || [llength [$gated_net getITerms]] < 2} {
+  if {$gated_net eq "NULL"} {
     continue
   }
-  set x 0
-  set y 0
-  set loads {}
+  set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
-      lassign [$iterm getAvgXY] found load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-      lappend loads $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
     }
   }
-  set master [expr {[llength $loads] > 16 ? "BUFx12f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_leaf_$leaf_count]
-  set net [odb::dbNet_create $block clknet_leaf_$leaf_count]
-  $net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
+  set groups [split_groups $sinks 24]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block $leaf_gate_master "[$gate getName]_copy$gate_copies"]
+    set net [odb::dbNet_create $block "[$gated_net getName]_copy$gate_copies"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $copy setLocation [expr {round($sum_x / double([llength $group]))}] [expr {round($sum_y / double([llength $group]))}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
   }
-  [$buffer findITerm A] connect $gated_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
-  $buffer setPlacementStatus PLACED
-  incr leaf_count
 }
 global_connect
 detailed_placement
-puts "Gave $leaf_count leaf gates a buffer"
+puts "Leaf gates: [llength $leaf_gates], copies added: $gate_copies"
 
-# TREE BELOW THE TAPS
-# The builder is given the spine gate's net and the always-on net, and
-# builds nothing above them. The slice taps need no tree.
-clock_tree_synthesis -clk_nets [list [$spine_root_net getName] [$always_on_net getName]] \
-  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 -macro_clustering_size 20 -macro_clustering_max_diameter 80
+# TREE BELOW THE SPINE TAP
+# With -clk_nets the builder builds nothing below a clock gate and balances
+# nothing, and without it the H-tree is buffered again. So for the build the
+# spine gate's driver and the always-on buffer are made clock sources of
+# their own, and the port's clock is taken away. The builder then balances
+# the leaf gates' trees against the ungated registers as it does in the
+# slice. The SDC is read again after the build.
+set spine_driver_pin [get_pins [$spine_driver getName]/Y]
+set always_on_pin [get_pins clkbuf_htree_always_on/Y]
+delete_clock [get_clocks clk]
+create_clock -name spine_tree -period 1176 $spine_driver_pin
+create_clock -name always_on_tree -period 1176 $always_on_pin
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 40 -repair_clock_nets
+delete_clock [get_clocks {spine_tree always_on_tree}]
+read_constraints $::env(SDC)
+
+# LEAF GATE TREES
+# Below a leaf gate the builder adds a tree of its own, which put the gate's
+# clock pin about 200 ps ahead of its registers, and the gate's enable path
+# lost that much. A gate of up to 32 registers drives them without a tree,
+# which leaves it about 50 ps ahead.
+set direct_gates 0
+set removed_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $arm_gates} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  # The gate's tree: its buffers, and the clock pins that they reach.
+  set tree_buffers {}
+  set sinks {}
+  set pending [list $gated_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkbuf_* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+        lappend tree_buffers $load
+        lappend pending [[$load findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {[llength $sinks] > 32 || [llength $tree_buffers] == 0} {
+    continue
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  foreach buffer $tree_buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    incr removed_buffers
+  }
+  incr direct_gates
+}
+puts "Leaf gates driving their registers directly: $direct_gates ($removed_buffers tree buffers removed)"
+detailed_placement
+estimate_parasitics -placement
 
 # LEGALIZATION
 detailed_placement
@@ -263,7 +351,7 @@ proc delay_group {net_name cell late_pins early_pins label} {
 
 # REGISTER TREE DEPTH
 # The builder puts the leaf gates and the registers on two trees from the
-# spine gate and does not balance them against each other here, so the
+# spine gate's driver and does not balance them against each other, so the
 # register tree is delayed at its root to the gated registers' mean.
 set direct_pins {}
 set gated_pins {}
@@ -280,12 +368,115 @@ if {[$block findNet $register_tree_net] ne "NULL" && [llength $direct_pins] > 0}
   puts "Added $count delay buffers at the root of the register tree"
 }
 
+# GATE TREE DEPTH
+# Without their own trees the gated registers can come earlier than the
+# direct ones. Then the leaf gates' tree is delayed where it leaves the
+# direct registers' tree, which also gives each gate's enable path that time
+# back.
+
+# Clock nets from the spine gate's driver down to a pin.
+proc nets_above {iterm} {
+  global spine_root_net
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $net ne $spine_root_net} {
+    set nets [linsert $nets 0 $net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [linsert $nets 0 $net]
+}
+
+set gate_tree_pin ""
+set gate_nets {}
+foreach gate $leaf_gates {
+  set gate_nets [nets_above [$gate findITerm CLK]]
+  if {[llength $gate_nets] > 0} {
+    break
+  }
+}
+if {[llength $gate_nets] > 0 && [llength $direct_pins] > 0} {
+  set register_nets [nets_above [sta::sta_to_db_pin [lindex $direct_pins 0]]]
+  set shared 0
+  while {$shared < [llength $gate_nets] && $shared < [llength $register_nets]
+         && [lindex $gate_nets $shared] eq [lindex $register_nets $shared]} {
+    incr shared
+  }
+  if {$shared > 0 && $shared < [llength $gate_nets]} {
+    set branch_net [lindex $gate_nets $shared]
+    set branch_driver [[$branch_net getFirstOutput] getInst]
+    set gate_tree_pin [$branch_driver findITerm A]
+  }
+}
+set count 0
+while {$gate_tree_pin ne "" && $count < 10} {
+  set gated_mean [mean [lmap pin $gated_pins {corner_arrival $pin ss}]]
+  set direct_mean [mean [lmap pin $direct_pins {corner_arrival $pin ss}]]
+  puts [format "gated registers: %.1f ps against %.1f ps" $gated_mean $direct_mean]
+  if {$direct_mean - $gated_mean < 10.0} {
+    break
+  }
+  set net [$gate_tree_pin getNet]
+  set location [lmap value [[$gate_tree_pin getInst] getLocation] {ord::dbu_to_microns $value}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+    -load_pins [get_pins [string cat [[$gate_tree_pin getInst] getName] / [[$gate_tree_pin getMTerm] getName]]] \
+    -location $location -buffer_name clkbuf_gate_delay_$count -net_name clknet_gate_delay_$count
+  incr count
+  estimate_parasitics -placement
+}
+puts "Added $count delay buffers at the root of the leaf gates' tree"
+
 # ALWAYS-ON DEPTH
 # The always-on group sees the port valids and must stand near the mean
 # arrival, which lies below the spine gate and a deeper tree, so it is
 # delayed at its root in the same way.
 set count [delay_group [$always_on_net getName] BUFx4_ASAP7_75t_L $other_pins $always_on_pins "always-on group"]
 puts "Added $count delay buffers ahead of the always-on group"
+
+# SLICE BRANCH DEPTH
+# A slice's own tree is shallower than the spine's, so each slice branch
+# gets the same number of buffers below its tap until the slice registers'
+# mean arrival (tap, then the slice's own mean from its tree stage) is
+# within 10 ps of the spine registers' mean.
+set slice_log [open build/rop_slice/logs/4_1_cts.log]
+if {![regexp {Registers arrive at [0-9.]+ to [0-9.]+ ps, ([0-9.]+) on average} [read $slice_log] -> slice_mean]} {
+  stage_fail "no register arrival in the slice's tree log"
+}
+close $slice_log
+set spine_mean [mean [lmap pin $other_pins {corner_arrival $pin ss}]]
+set slice_count 0
+while {$slice_count < 12} {
+  set tap_mean [mean [lmap name $slices {corner_arrival [get_pins $name/clk] ss}]]
+  puts [format "slice registers: %.1f ps against %.1f ps" [expr {$tap_mean + $slice_mean}] $spine_mean]
+  if {$spine_mean - ($tap_mean + $slice_mean) < 10.0} {
+    break
+  }
+  foreach name $slices {
+    set pin [[$block findInst $name] findITerm clk]
+    set net [$pin getNet]
+    set label [string map {u_ {}} $name]
+    set driver [[$net getFirstOutput] getInst]
+    set location [lmap value [$driver getLocation] {ord::dbu_to_microns $value}]
+    $net setDoNotTouch 0
+    $driver setDoNotTouch 0
+    insert_buffer -buffer_cell $htree_buffer -net [$net getName] -location $location \
+      -buffer_name clkbuf_htree_${label}_delay_$slice_count -net_name clknet_htree_${label}_delay_$slice_count
+    $net setDoNotTouch 1
+    $driver setDoNotTouch 1
+    set delay_net [$pin getNet]
+    $delay_net setDoNotTouch 1
+    [[$delay_net getFirstOutput] getInst] setDoNotTouch 1
+  }
+  incr slice_count
+  estimate_parasitics -placement
+}
+puts "Added $slice_count delay buffers below each slice tap"
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
@@ -316,6 +507,7 @@ proc report_tree {label} {
 report_tree built
 report_clock_skew -digits 1
 report_corner_slacks
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one

@@ -103,9 +103,10 @@ foreach name $slices {
   lappend slice_gates $gate
 }
 
-# The spine gate shares the slice gates' enable. The other loads of the
-# port's net are the always-on group: the enable register's gate, the reset
-# synchronizer and the reset copies.
+# The spine gate shares the slice gates' enable, unless placement buffered
+# that net, and keeps its RTL name. The other loads of the port's net are the
+# always-on group: the enable register's gate, the reset synchronizer and
+# the reset copies.
 set enable_net [[[lindex $slice_gates 0] findITerm ENA] getNet]
 set spine_gate ""
 set always_on_pins {}
@@ -114,7 +115,8 @@ foreach iterm [$root_net getITerms] {
   if {$inst in $slice_gates} {
     continue
   }
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm ENA] getNet] eq $enable_net} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ([[$inst findITerm ENA] getNet] eq $enable_net
+      || [string match *u_gate_spine* [$inst getName]])} {
     if {$spine_gate ne ""} {
       stage_fail "more than one spine gate on the clk port's net"
     }
