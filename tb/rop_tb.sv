@@ -1767,6 +1767,41 @@ module rop_tb;
     $display("scenario lowered limit done");
   endtask
 
+  // Every queued_limit value on slice 0, where 0 stands for 7. The limit fills without a stall,
+  // and one more collider stalls.
+  task automatic scenario_queued_limits();
+    int owner;
+    int queued [7];
+    int passing;
+    int stalled;
+    int marker;
+    int limit;
+
+    for (int value = 0; value < 8; value++) begin
+      limit = value == 0 ? 7 : value;
+      set_limits(4'b0001, value, 0);
+      owner = add(176 + 2 * value, quad_in_slice(0, value), 4'hf, new_tag());
+      for (int k = 0; k < limit; k++)
+        queued[k] = add(176 + 2 * value, quad_in_slice(0, value), k % 2 ? 4'b0011 : 4'b0001, new_tag());
+      passing = add(177 + 2 * value, quad_in_slice(0, 15 - value), 4'hf, new_tag());
+      retire(passing, value % 4);
+      wait_granted(passing, 400);
+
+      stalled = add(176 + 2 * value, quad_in_slice(0, value), 4'b0101, new_tag());
+      marker = add(177 + 2 * value, quad_in_slice(0, value), 4'hf, new_tag());
+      retire(marker, (value + 1) % 4);
+      expect_not_granted(marker, 80);
+      retire(owner, (value + 2) % 4);
+      expect_not_granted(marker, 40);
+      retire(queued[0], (value + 3) % 4);
+      wait_granted(marker, 400);
+      expect_before(queued[0], marker);
+      settle();
+    end
+    set_limits(4'hf, 0, 0);
+    $display("scenario queued limits done");
+  endtask
+
   // hold_limit: a low limit, a limit above the depth, and exactly the depth.
   task automatic scenario_hold_limit();
     int owner [HOLD_DEPTH + 1];
@@ -2340,6 +2375,7 @@ module rop_tb;
     if (only == "" || only == "queued7") scenario_queued7();
     if (only == "" || only == "config") scenario_config();
     if (only == "" || only == "lowered") scenario_lowered();
+    if (only == "" || only == "queued_limits") scenario_queued_limits();
     if (only == "" || only == "hold_limit") scenario_hold_limit();
     if (only == "" || only == "c6") scenario_c6();
     if (only == "" || only == "chase") scenario_chase();
