@@ -162,14 +162,13 @@ backend's budget charges the block while ordered draws are not running.
 Scan
 ====
 
-The block has full scan in eight chains, from ``scan_in[k]`` to
-``scan_out[k]``. Chains ``2k`` and ``2k+1`` pass first through the two
-chains of slice ``k`` (1,853 and 1,852 flops), then through about 1,005 of
-the top's flops near that slice, and leave through a buffer at
-``scan_out``. A chain therefore holds about 2,860 flops, more than the 2,000
-first estimated, because the top has more flops than planned. Shift runs at 100 MHz with ``scan_en`` = 1, which holds
-every clock gate open. The two flops of the reset synchronizer are not on a
-chain. The block is timed in two modes, functional and scan shift.
+The block has full scan in sixteen chains, from ``scan_in[k]`` to
+``scan_out[k]``. Chains ``2k`` and ``2k+1`` (k = 0 to 3) are the two chains
+of slice ``k`` (1,853 and 1,852 flops) and pass straight through the top.
+Chains 8 to 15 hold the top's own flops, 1,004 or 1,005 each, stitched by
+location and leaving through a buffer at ``scan_out``. Shift runs at
+100 MHz with ``scan_en`` = 1, which holds every clock gate open. The two
+flops of the reset synchronizer are not on a chain. The block is timed in two modes, functional and scan shift.
 
 Configuration packet
 ====================

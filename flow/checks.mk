@@ -85,7 +85,7 @@ check-views: check-views-slice check-views-top
 
 # CLOCK REPORT
 # The five H-tree tap pins, by instance path, as the tree script names them.
-TAP_PINS ?=
+TAP_PINS ?= clkbuf_htree_slice0_tap/Y clkbuf_htree_slice1_tap/Y clkbuf_htree_slice2_tap/Y clkbuf_htree_slice3_tap/Y clkbuf_htree_spine_tap/Y
 
 check-clock: check-views
 	VIEWS=$(VIEWS) CORNER=ss TAP_PINS="$(TAP_PINS)" $(CHECK_STA) scripts/clock_report.tcl

@@ -231,42 +231,7 @@ if {[regexp {\[ERROR DPL} $placement_log]} {
   stage_fail "placement is not legal"
 }
 
-# ARRIVALS
-# Late arrival of the rising clock edge at a pin in one corner, in ps.
-proc corner_arrival {pin corner} {
-  # Reading the property brings the pin's arrivals up to date.
-  get_property $pin arrival_max_rise
-  set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [$path tag] 1] eq $corner && ($latest eq "" || [$path arrival] > $latest)} {
-      set latest [$path arrival]
-    }
-  }
-  $paths finish
-  if {$latest eq ""} {
-    return ""
-  }
-  return [sta::time_sta_ui $latest]
-}
-
-# Clock pins of the top's own registers, without clock gates and macros.
-proc register_clock_pins {} {
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![string match ICG* [get_property $cell ref_name]] && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
+source flow/top/clock_procs.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -485,53 +450,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
-# Tap arrivals, insertion and skew at both corners.
-proc report_tree {label} {
-  global tap_pins
-  foreach corner {ss ff} {
-    set arrivals {}
-    foreach name $tap_pins {
-      set arrival [corner_arrival [get_pins $name] $corner]
-      lappend arrivals $arrival
-      puts [format "tap %s %s %-36s %7.1f ps" $label $corner $name $arrival]
-    }
-    puts [format "tap spread %s %s: %.1f ps" $label $corner \
-      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-    set register_arrivals [lmap pin [register_clock_pins] {corner_arrival $pin $corner}]
-    set latest [tcl::mathfunc::max {*}$register_arrivals]
-    set earliest [tcl::mathfunc::min {*}$register_arrivals]
-    puts [format "registers %s %s: latest %.1f ps, earliest %.1f ps, mean %.1f ps, skew %.1f ps" $label $corner \
-      $latest $earliest [mean $register_arrivals] [expr {$latest - $earliest}]]
-  }
-}
 report_tree built
 report_clock_skew -digits 1
 report_corner_slacks
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 
-# TIMING REPAIR
-# Both corners are loaded, so setup is repaired at SS and hold at FF in one
-# pass. Hold keeps a margin for extraction and for flat timing.
-unset_dont_use $scan_flop_sizes
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8
-detailed_placement
-utl::teeStringBegin
-check_placement -verbose
-set placement_log [utl::teeStringEnd]
-if {[regexp {\[ERROR DPL} $placement_log]} {
-  stage_fail "placement is not legal after repair"
-}
-
-# REPORTS
-estimate_parasitics -placement
-report_design_area
-report_clock_skew -digits 1
-report_corner_slacks
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
-report_tree repaired
-
-save_checkpoint 4_1_cts
+save_checkpoint 4_1_tree

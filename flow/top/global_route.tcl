@@ -1,0 +1,60 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_design $results/4_1_cts.odb $::env(SDC) {ss ff}
+
+# ROUTING RESOURCES
+# As in the slice, a fifth of each layer is kept back. The H-tree and the
+# upper nets of the spine's tree route on M6 and M7: the router keeps the
+# clock layers for clock nets that reach no register.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.2
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $results/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slacks
+
+# REPAIR ON ROUTED PARASITICS
+# Two rounds with the slice's margins: each repair is legalized and its nets
+# are routed again incrementally. Setup repair is capped as after the tree.
+unset_dont_use $scan_flop_sizes
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 40 -repair_tns 100 -max_iterations 100
+  repair_timing -hold -hold_margin 8
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $results/5_1_congestion_$round.rpt
+  estimate_parasitics -global_routing
+  puts "Repair round $round"
+  report_corner_slacks
+}
+
+# ANTENNAS
+utl::teeStringBegin
+check_antennas
+set antenna_log [utl::teeStringEnd]
+if {[regexp {Found ([0-9]+) net violations} $antenna_log -> count] && $count > 0} {
+  stage_fail "$count nets break the antenna rules"
+}
+
+# PLACEMENT CHECK
+utl::teeStringBegin
+check_placement -verbose
+set placement_log [utl::teeStringEnd]
+if {[regexp {\[ERROR DPL} $placement_log]} {
+  stage_fail "placement is not legal"
+}
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_corner_slacks
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+write_guides $results/5_1_grt.guide
+save_checkpoint 5_1_grt
