@@ -107,7 +107,8 @@ Findings on the plan
      - Upright mirrored pairs whose pins face a shared logic channel, two
        high (67.2 um), and the outline sized at 54% from that footprint.
      - slice placement at ``HOLD_DEPTH`` 48 (commit 9c2f4ca, 98.328 um at
-       54.2%), the slice global-route runs
+       54.2%), the slice global-route runs, and the slice's second route
+       (no violation, no short, 58% after repair; ``runs/slice_route_second.rst``)
    * - R10
      - Wake-up registers clocked ahead of the H-tree are port registers
        about 300 ps early, against 59 ps allowed. Gates on the valids alone
@@ -117,8 +118,12 @@ Findings on the plan
      - Gates at the centre where the arms branch, and the always-on group
        below the spine tap at the same depth as the other registers. The
        gates open in the cycle after a valid, while ready is low.
-     - the top placement runs (gates placed, clocks still ideal),
-       ``+test=idle``. Open until the first clock tree
+     - the top placement runs, ``+test=idle``, and the top's second clock
+       tree (``runs/top_clock_tree.rst``): the always-on group is delayed at
+       its root to the mean arrival of the spine's registers (10 buffers),
+       and the registers lie within 54.7 ps at SS on placement parasitics.
+       The port budgets against the extracted tree are open until the top
+       is routed
    * - R11
      - The five spine SRAMs take 1,358 um2 against 400 um2 at a 20 um
        crossing, and at 33.6 um they do not fit across the east-west arm.
@@ -141,7 +146,7 @@ Findings on the plan
      - power grid run (pending)
 
 .. pending: arrival of the port registers against the mean clock arrival
-   (R10), from the first clock tree
+   (R10) on the routed top
 
 Cases from a second review
 ==========================

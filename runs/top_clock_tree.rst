@@ -108,3 +108,60 @@ Not done or not checked:
   A scratch global route of the tree with the M6 to M7 clock layers was
   stopped in pin access, so the layers were not seen in a route.
 - The flat clock check, with the tap pins above, was not run.
+
+Second tree: one build below the spine tap, leaf gates without trees
+====================================================================
+
+The first tree left the spine's registers 144 ps apart, and put every leaf
+gate's clock pin about 200 ps ahead of its registers, so each gate's enable
+path lost that much (setup WNS -221.8 ps before repair on RTL ``26f9bab``).
+The stage was rebuilt on RTL ``6d70395`` (placed WNS -1.8 ps with ideal
+clocks) and the routed slice's views. What changed:
+
+- The spine gate's driver and the always-on buffer are made clock sources of
+  their own for the build, and the port's clock is removed meanwhile. The
+  builder then builds below the leaf gates too, which it does not do with
+  ``-clk_nets``. The SDC is read again afterwards.
+- Every leaf gate becomes an ICGx5. A gate whose registers spread over the
+  spine is split by halving the longer side of their box until each group
+  holds at most 24, and each group but the first gets a copy of the gate at
+  its centre (424 gates, 134 copies). After the build, each gate of up to 32
+  registers drives them directly and its tree buffers are removed (558
+  gates, 1,674 buffers).
+- The gates' tree is delayed where it leaves the direct registers' tree (3
+  buffers), the always-on group at its root (10 buffers), and each slice
+  branch below its tap (8 buffers each) until the slices' registers, at the
+  tap plus the slice's own mean of 238.9 ps, meet the spine's mean.
+- The tree and its repair are separate stages. Repair in the session that
+  had destroyed the tree buffers crashed in the timer (signal 11 in
+  ``dbITerm::getInst``).
+
+Setup and hold repair could not run in the time. Each move recomputed every
+required time of both corners: setup repair (1,482 endpoints) had not
+finished 100 moves in 25 minutes, and hold repair (2,125 endpoints) had not
+reported its first progress line in 10 minutes. Both stages now repair
+slew and capacitance only, and setup and hold are left to an ECO on the
+routed database.
+
+Holding the clock nets to M6 and M7 in the global route overflowed for 28
+extra iterations without converging, where the same placement without the
+tree routed with no overflow. The H-tree therefore routes on M2 to M7 like
+the other nets, and the layer rule is open.
+
+===============================================  ==============  ==============
+figure (placement parasitics)                    first tree      second tree
+===============================================  ==============  ==============
+RTL                                              26f9bab         6d70395
+tap spread, SS / FF                              10.1 / 3.8 ps   5.4 / 1.9 ps
+top registers at SS, earliest to latest          479.3-623.7 ps  561.8-616.4 ps
+top registers at SS, skew                        144.4 ps        54.7 ps
+top registers at FF, earliest to latest          282.0-375.9 ps  339.4-370.7 ps
+setup WNS at SS after the tree                   -192.7 ps       -113.2 ps
+hold WNS at SS / FF after the tree               -108.6 / -71.8  -86.4 / -55.4
+===============================================  ==============  ==============
+
+The latest register at SS (616.4 ps) is over the 595 ps insertion limit,
+because the slices' branches are delayed to the spine's mean. These figures
+come from the stage's own report on placement parasitics. The flat figures
+across both levels come from ``scripts/clock_report.tcl`` on the final
+databases.

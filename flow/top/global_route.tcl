@@ -3,10 +3,9 @@ set ::clock_tree_built 1
 load_design $results/4_1_cts.odb $::env(SDC) {ss ff}
 
 # ROUTING RESOURCES
-# As in the slice, a fifth of each layer is kept back. The H-tree and the
-# upper nets of the spine's tree route on M6 and M7: the router keeps the
-# clock layers for clock nets that reach no register.
-set_routing_layers -signal M2-M7 -clock M6-M7
+# As in the slice, a fifth of each layer is kept back. With the clock nets
+# held to M6 and M7 the global route still overflowed after 28 extra
+# iterations, so the H-tree routes on M2 to M7 like the rest.
 set_global_routing_layer_adjustment M2-M7 0.2
 
 # GLOBAL ROUTE
@@ -16,21 +15,17 @@ estimate_parasitics -global_routing
 report_corner_slacks
 
 # REPAIR ON ROUTED PARASITICS
-# Two rounds with the slice's margins: each repair is legalized and its nets
-# are routed again incrementally. Setup repair is capped as after the tree.
+# One round of slew and capacitance repair with the slice's margins,
+# legalized and routed again incrementally. Setup and hold wait for the ECO
+# on the routed database, as after the tree.
 unset_dont_use $scan_flop_sizes
-foreach round {1 2} {
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 40 -repair_tns 100 -max_iterations 100
-  repair_timing -hold -hold_margin 8
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $results/5_1_congestion_$round.rpt
-  estimate_parasitics -global_routing
-  puts "Repair round $round"
-  report_corner_slacks
-}
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corner_slacks
 
 # ANTENNAS
 utl::teeStringBegin

@@ -12,15 +12,15 @@ foreach inst [$block getInsts] {
 set tap_pins [lsort -dictionary $tap_pins]
 estimate_parasitics -placement
 
-# TIMING REPAIR
-# Both corners are loaded, so setup is repaired at SS and hold at FF in one
-# pass. Hold keeps a margin for extraction and for flat timing. Setup repair
-# is capped: unbounded, it had made no visible progress on 1,482 endpoints
-# after 30 minutes, most of them clock-gate enables.
+# REPAIR
+# Only slew and capacitance are repaired here. Setup and hold wait for an ECO
+# on the routed database: each move of either repair recomputed the required
+# times of both corners. Setup repair (1,482 endpoints, most of them
+# clock-gate enables) had not finished 100 moves after 25 minutes, and hold
+# repair (2,125 endpoints, most of them scan inputs) had not reported its
+# first progress line after 10 minutes.
 unset_dont_use $scan_flop_sizes
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 100
-repair_timing -hold -hold_margin 8
 detailed_placement
 utl::teeStringBegin
 check_placement -verbose

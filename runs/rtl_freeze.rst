@@ -1,0 +1,40 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``6d70395``. The slice's RTL has not changed
+since ``c38c27f``. Later RTL changes need a reason from a report, a review
+or a failing test, and the coverage run joins CI from this commit on.
+
+The last changes before the freeze, and why:
+
+- ``bc74c0f``: sixteen scan ports at the top, so that the slices' chains pass
+  straight through and the top's own flops form eight chains under 2,000
+  (the plan, Clocking, gating and scan).
+- ``6d70395``: a re-injected retire always takes the slice path, which cut
+  the path from the fence's settled flags into the map-path count (placed
+  setup -76.6 ps at ``26f9bab``, -2.4 ps after); the resident-tile lookup
+  once per beat and one-hot slot reads in the overlap queue, which took the
+  top from 42,345 to 39,230 cells against the 42,000 ceiling.
+
+Figures at the freeze:
+
+========================================  ================================
+figure                                    value and run
+========================================  ================================
+bench                                     12 of 12 runs pass
+workload, raster and retire quads/cycle   3.434 and 3.417
+coverage, lines and branches              99.85% and 99.51% (``--only coverage``)
+mutants at the top, all and control       27 of 30, 19 of 20
+mutants at the slice, all and control     26 of 30, 19 of 20 (bench ``f189c45``)
+four-state reset check                    passes, ready 133 cycles after release
+========================================  ================================
+
+Four slice mutants and one control mutant survive. The bench's author found
+each of them unobservable at the ports, or observable only as timing that the
+specification does not bound: the slice's configuration busy term (the
+raster decoder is busy whenever a slice holds the word), the retire busy term
+(the gates close one cycle earlier, still more than 16 cycles after the last
+grant), one stale tag bit after the sweep (a tag is only read with its owner
+bit, which the sweep clears), one bypass bit on the retire read (a raster
+write there collides and writes the same tag back), and ``grant_room_two``
+(a retire waits one more cycle under contention).

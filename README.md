@@ -6,60 +6,77 @@ raster-ordered draws, the unit holds back each quad's blend grant until every
 earlier quad on its pixels has been granted, and lets all other quads through
 at once. It is built in ASAP7 at 850 MHz (1.176 ns) as one hierarchical block,
 `rop_top`, with four hardened copies of one scoreboard slice, `rop_slice`, and
-37 SRAM macros. The specification is in `doc/plan.rst` and what is seen at the
-ports in `doc/interface.rst`.
+37 SRAM macros. The specification is in `doc/plan.rst`, what is seen at the
+ports in `doc/interface.rst`, and what chip integration needs in
+`doc/integration.rst`.
 
 ![rop_top after detailed placement: four mirrored slices (grey) around the cross-shaped spine, the five spine SRAMs (gold) and the spine cells coloured by unit](runs/rop_top_placed.png)
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, Murphi models,
-testbench and constraints are complete, and both levels are placed at full
-size. Clock trees, routing, GDS and the full `signoff run` of each level have
-not landed yet. Each figure below names the run and, where it differs from
-the landing commit, the commit that gave it.
+The design is **not signed off**. The RTL is frozen at commit 6d70395. The
+slice is routed to GDS, and its full `signoff run` ends SIGNOFF OPEN with one
+open item, the port skew of 36 registers. The top has its H-tree and clock
+tree but no setup or hold repair yet, and its routing, GDS and sign-off run
+are open. Each figure below names the run and the commit that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained raster quads a cycle | at least 3.2 | 3.436 | bench `+test=workload` at RTL 26f9bab |
-| sustained retire quads a cycle | at least 3.2 | 3.403 | bench `+test=workload` at RTL 26f9bab |
-| non-colliding retire to `grant_valid` | 8 edges | 7 edges | bench `+test=latency` |
-| bench runs | all pass | 12 of 12 | `signoff run signoff/rop_top.toml --only lock,design,bench,mutants` |
-| mutants caught, all modules | 26 of 30 | 27 of 30 | same run, at 55c3890 |
-| mutants caught, control logic | 14 of 20 | 19 of 20 | same run, at 55c3890 |
-| coverage, lines and branches | 90% | 99.8% and 99.5% | `--only coverage` at f36bb4d |
+| sustained raster quads a cycle | at least 3.2 | 3.434 | bench `+test=workload` at RTL 6d70395 |
+| sustained retire quads a cycle | at least 3.2 | 3.417 | bench `+test=workload` at RTL 6d70395 |
+| non-colliding retire to `grant_valid` | 8 edges | 7 edges | bench `+test=latency` at 6d70395 |
+| bench runs | all pass | 12 of 12 | `signoff run signoff/rop_top.toml --only lock,design,bench,mutants` at f189c45 |
+| mutants caught at the top, all / control | 85% / 70% | 27 of 30 / 19 of 20 | same run |
+| mutants caught at the slice, all / control | 85% / 70% | 26 of 30 / 19 of 20 | `signoff run signoff/rop_slice.toml` at f189c45 |
+| coverage, lines and branches | 90% | 99.85% and 99.51% | `--only coverage` at 6d70395 |
 | Murphi models | no error, each under 5 min | 5 of 5 configurations pass | `model/murphi/run.sh` at 100719f |
-| no control output unknown after reset | none | none; ready 133 cycles after release | `make check-four-state` |
-| slice cells at first synthesis | about 20,000 | 13,159 / 14,517 / 16,015 at HOLD_DEPTH 16 / 32 / 48, so 48; 16,819 with the deeper FIFOs | `make slice-synth` at d374140 and 9c2f4ca |
-| top's own cells | about 14,000 (sign-off ceiling 42,000 logic cells) | 42,345 with buffers | `make top-synth` at 26f9bab |
+| no control output unknown after reset | none | none; ready 133 cycles after release | `make check-four-state` at bc74c0f |
+| slice cells at first synthesis | about 20,000 | 13,159 / 14,517 / 16,015 at HOLD_DEPTH 16 / 32 / 48, so 48; 16,811 now | `make slice-synth` |
+| top's own cells at synthesis | at most 42,000 (1.5 times 28,000) | 39,230 | `make top-synth` at 6d70395, size check 39,221 |
 | slice placed setup WNS at SS | about -60 ps or better | -2.9 ps, TNS -7.6 ps | `make slice-detail` at 9c2f4ca |
-| top placed setup WNS at SS | about -60 ps or better | -76.6 ps, TNS -0.31 ns | `make top-detail` at 8932b2d (slice views from an earlier placement) |
-| slice utilization | 54% | 54.2% (outline 98.328 um square) | `scripts/check_floorplan.tcl` at 9c2f4ca |
-| insertion, skew, tap spread | 595 ps, 100 ps, 15 ps | not measured (no H-tree yet) | `scripts/clock_report.tcl` |
-| SLVT share, hold-buffer area | 25%, 10% | 0% and 0% on the placed slice (no hold repair yet) | `make check-cell-mix-slice` |
-| idle standard-cell power | 15% of full load | 3.5% for slice 0 (estimate, placed netlist, no parasitics) | `scripts/idle_power.sh` at 178471f |
-| static IR drop | 2.5% in all | not measured | open |
-| full sign-off of both levels | SIGNOFF PASS | not run | open |
+| top placed setup WNS at SS | about -60 ps or better | -1.8 ps, TNS -12.8 ps | `make top-detail` at a002494 |
+| slice utilization | 54% | 54.2% placed, 58% routed (outline 98.328 um square) | `scripts/check_floorplan.tcl`, final report |
+| scan chains | about 8 at the top, each under 2,000 flops | 8 top chains of 1,004 to 1,005, 8 slice chains of 1,853 and 1,852 | `make top-detail` at a002494 |
+| slice scan flush | every chain | 2 of 2 chains flush | `make check-scan-flush-slice` on the routed slice |
+| slice setup and hold, extracted | 0 | +19.3 ps at SS, +4.8 ps at FF | `signoff run signoff/rop_slice.toml` at 774007d |
+| slice port skew | 58.8 ps | 68.9 ps (36 bypass-data registers) | same run, open |
+| top H-tree tap spread at SS / FF | 15 ps | 5.4 / 1.9 ps (estimate, placement parasitics) | tree stage at bf818a1 |
+| top register skew at SS / FF | 100 ps | 54.7 / 31.4 ps (top's own registers, placement parasitics) | tree stage at bf818a1 |
+| insertion at SS | 595 ps | 616.4 ps at the top's latest register (placement parasitics) | tree stage at bf818a1, not met |
+| SLVT share, hold-buffer area | 25%, 10% | slice 0% and 3.86% | `make check-cell-mix-slice` on the routed slice |
+| idle standard-cell power | 15% of full load | 3.3% for the whole unit (estimate: top placed, slices at global route) | `scripts/idle_power.sh` at 2fe4cf5 |
+| slice IR drop | 0.5% | passes | `signoff run signoff/rop_slice.toml` |
+| full sign-off of both levels | SIGNOFF PASS | slice OPEN, top not run | open |
+
+Figures on the slice's SRAMs rest on their typical-only timing view and are
+estimates; the sign-off runs say so in their notes.
 
 ## Closed and open
 
-Closed: the specification and interface, the review tables (`doc/design_review.rst`),
-the reference model and the Murphi models, the RTL of every unit at full size,
-the self-checking bench with twelve runs, mutants and coverage above their bars,
-constraints for both modes at both levels, and the flow through detailed
-placement at both levels with the floorplan and scan rules held by
-`scripts/check_floorplan.tcl`.
+Closed: the specification and interface, the review tables
+(`doc/design_review.rst`), the reference model and the Murphi models, the RTL
+of every unit at full size, frozen at 6d70395, the self-checking bench with
+twelve runs, mutants and coverage above their bars at both levels, constraints
+for both modes at both levels, the top's placed timing (the fence path that
+missed by 17 ps was cut), the sixteen scan chains, and the slice through
+routing, GDS and its sign-off run with one open item.
 
-Open: the scripted H-tree and the clock trees, routing, fill and GDS, the
-hand-off views from routed databases, the full `signoff run` of each level in
-both modes, flat timing with extracted parasitics, IR drop, and RTL freeze.
-The top's own logic is about three times the plan's estimate and at the
-sign-off size ceiling, so the spine is 32.40 um wide and the die 239.76 um
-square instead of the planned 20 to 25 um and 230 um. The top's placed setup
-slack is 17 ps beyond the placement goal, on one path from the fence's settled
-flags into the retire map-path count. Each of the eight top scan chains runs
-through a slice's chain and holds about 2,860 flops, above the 2,000 that the
-plan allows.
+Open:
+
+- The slice's port skew: the extracted tree clocks 36 bypass-data registers
+  69 ps after the mean (signoff/pending).
+- The top's setup and hold repair. Each move of OpenROAD's repair recomputed
+  every required time of both corners, and neither repair made progress in
+  the time, so they are left to an ECO on the routed database.
+- The top's routing, fill, GDS, hand-off views and full sign-off run, flat
+  timing with extracted parasitics across both levels, the flat clock report,
+  the top's scan flush and cell mix, and the top's IR drop.
+- The H-tree routes on M2 to M7: holding the clock nets to M6 and M7 left the
+  global route overflowing.
+- Insertion at SS is 21 ps over the 595 ps limit on placement parasitics.
+- The top's own logic is about three times the plan's estimate, so the spine
+  is 32.40 um wide and the die 239.76 um square instead of the planned 20 to
+  25 um and 230 um.
 
 ## Tools
 
@@ -71,17 +88,23 @@ models. The ASAP7 platform is read where OpenROAD-flow-scripts installs it.
 ## Building and testing
 
 The test command is `bash .ci/run`. It installs its packages, runs
-`signoff run signoff/rop_top.toml --only lock,design,bench,mutants`, the
-four-state reset check, the slice flow through detailed placement, the early
-sign-off checks of both levels, and the floorplan and scan rules with their
-failing cases, and ends with a `N passed, M failed` line.
+`signoff run signoff/rop_top.toml --only lock,design,bench,mutants` and
+`--only coverage`, the four-state reset check, the slice flow through
+detailed placement, the early sign-off checks of both levels, and the
+floorplan and scan rules with their failing cases, and ends with a
+`N passed, M failed` line.
 
 | target | does |
 |---|---|
 | `make slice-detail` | synthesis, scan, floorplan, power grid, placement of `rop_slice` |
-| `make slice-abstract` | LEF and per-corner Liberty of the slice for the top |
-| `make top-detail` | the same stages for `rop_top` with the slices as blocks |
+| `make slice-final` | the slice's tree, global and detailed route, fill, final files and GDS |
+| `make slice-abstract` | LEF and per-corner Liberty of the routed slice for the top |
+| `make top-detail` | the same placement stages for `rop_top` with the slices as blocks |
+| `make top-final` | the top's H-tree and tree, routing, fill, final files and GDS |
+| `make views` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make signoff` | everything above from a clean checkout, both sign-off runs and the own checks (hours) |
+| `make checks`, `make check-cases` | the own checks, and each one failing on its damaged input |
 | `make model` | the Murphi models |
-| `make check-four-state` | the four-state reset check |
 
-Run records and the table of runs are in `runs/`.
+Run records and the table of runs are in `runs/`, and the sign-off record in
+`runs/signoff.csv`.
