@@ -677,16 +677,28 @@ middle of its edge facing the north-south arm, and the four slice branches
 are mirror images. Below each tap the usual tree is built.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind a wrapper, with ``SE`` tied to
-``scan_en``) sit at the centre where the tree branches: one at the root of
-each slice arm, and one for the spine's gated logic. The spine's gate stands
-at the centre in a branch of the same shape as the slice branches, so every
-one of the five taps follows one gate and the taps stay balanced. When the
-unit idles, the four slice arms and everything below them stop, and only the
-trunk, the spine branch up to its gate and a small always-on group keep
-running. Synthesis adds leaf gates below that (58 over 1,907 flops in the
-slice at commit daa2300, 435 in the top at commit a001920). Each register's
+``scan_en``) sit at the centre where the tree branches, one at the root of
+each slice arm. The spine's gate stands at the spine tap, which the spine
+branch folds back to the centre, and a buffer of the gate's delay takes its
+place at the root of the spine branch, so every branch has the same cells
+and wire and the five taps stay balanced. When the unit idles, the four
+slice arms and everything below them stop, and only the trunk, the spine
+branch up to its gate and a small always-on group keep running.
+
+Synthesis adds leaf gates below that (58 over 1,907 flops in the slice at
+commit daa2300, 424 in the top at commit 6d70395). Each register's
 synchronous reset is folded into its data and enable so that synthesis can
-still gate it.
+still gate it. In the top, a leaf gate's own tree would put its clock pin
+about 200 ps ahead of its registers, and its enable path would lose that
+much. So every leaf gate is an ICGx5, a gate whose registers spread over the
+spine is copied so that each copy drives at most 24 registers near it, and
+a gate drives its registers without a tree of its own. The tree below the
+spine tap is then balanced so that the gated registers, the ungated ones and
+the always-on group arrive together, and each slice branch gets the same
+delay below its tap so that the slices' registers meet the spine's mean.
+
+The H-tree was planned on M6 and M7. Holding the clock nets to those layers
+left the top's global route overflowing, so it routes on M2 to M7 for now.
 
 The always-on group hangs below the spine tap at the same depth as the other
 registers, because it samples the port valids and must meet the port budgets

@@ -10,3 +10,5 @@ top-place-32um-6d70395,d0d14d5,rop_top,detailed placement,-1.8,-12.8,,,,46803
 slice-grt-adjust045,c7f1f29,rop_slice,global route trial,,,,932,,
 slice-grt-2,c7f1f29,rop_slice,global route,30.0,0,7.9,0,,5521
 slice-route-2,c7f1f29,rop_slice,final (extracted),19.3,0,4.8,0,0,5521
+top-tree-2,bf818a1,rop_top,clock tree (no timing repair),-113.2,-25218,-86.4,,,
+top-grt-2,3d48a98,rop_top,global route (no timing repair),-145.8,-60795,-94.6,0,,
