@@ -17,8 +17,12 @@ ports in `doc/interface.rst`, and what chip integration needs in
 The design is **not signed off**. The RTL is frozen at commit 6d70395. The
 slice is routed to GDS, and its full `signoff run` ends SIGNOFF OPEN with one
 open item, the port skew of 36 registers. The top has its H-tree and clock
-tree but no setup or hold repair yet, and its routing, GDS and sign-off run
-are open. Each figure below names the run and the commit that gave it.
+tree and is globally routed with no overflow, but has no setup or hold
+repair yet. Its detailed route (flow of 3d48a98) was still running at this
+landing: the router's first pass left 37,361 violations, most of them
+spacing and end-of-line rules on M2 and M3 in the spine. Its GDS and
+sign-off run are open. Each figure below names the run and the commit that
+gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,6 +44,9 @@ are open. Each figure below names the run and the commit that gave it.
 | slice scan flush | every chain | 2 of 2 chains flush | `make check-scan-flush-slice` on the routed slice |
 | slice setup and hold, extracted | 0 | +19.3 ps at SS, +4.8 ps at FF | `signoff run signoff/rop_slice.toml` at 774007d |
 | slice port skew | 58.8 ps | 68.9 ps (36 bypass-data registers) | same run, open |
+| top global route | no overflow | no overflow; setup WNS -145.8 ps, hold WNS -94.6 ps at SS (estimated parasitics, no timing repair) | `make top-route` at 3d48a98, not met |
+| top scan flush | every chain | 16 of 16 chains flush | `make check-scan-flush-top` on the global-routed top at 1f9b167 |
+| top SLVT share, hold-buffer area | 25%, 10% | 0% and 0% (no hold repair yet) | `make check-cell-mix-top` on the global-routed top |
 | top H-tree tap spread at SS / FF | 15 ps | 5.4 / 1.9 ps (estimate, placement parasitics) | tree stage at bf818a1 |
 | top register skew at SS / FF | 100 ps | 54.7 / 31.4 ps (top's own registers, placement parasitics) | tree stage at bf818a1 |
 | insertion at SS | 595 ps | 616.4 ps at the top's latest register (placement parasitics) | tree stage at bf818a1, not met |
@@ -67,7 +74,12 @@ Open:
   69 ps after the mean (signoff/pending).
 - The top's setup and hold repair. Each move of OpenROAD's repair recomputed
   every required time of both corners, and neither repair made progress in
-  the time, so they are left to an ECO on the routed database.
+  the time, so they are left to an ECO on the routed database. A bulk hold
+  ECO (one timing update, then hold buffers at every failing endpoint as far
+  as its setup slack allows) was tried on the global-routed top with
+  estimated parasitics: hold WNS went from -86.4 to -40.8 ps at SS with
+  1,522 buffers, and 577 endpoints had no setup slack to spare. It is not
+  part of the flow yet.
 - The top's routing, fill, GDS, hand-off views and full sign-off run, flat
   timing with extracted parasitics across both levels, the flat clock report,
   the top's scan flush and cell mix, and the top's IR drop.
