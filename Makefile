@@ -40,7 +40,11 @@ kit: $(addprefix build/kit/,$(KIT_LIBS))
 SLICE := build/rop_slice
 SLICE_FILES = $(shell jq -r '.files[]' designs/rop_slice.json)
 SLICE_SDC := constraints/rop_slice.func.sdc
-SLICE_RUN = DESIGN=rop_slice RESULTS=$(SLICE) SDC=$(SLICE_SDC) THREADS=$(THREADS)
+SLICE_RUN = DESIGN=rop_slice RESULTS=$(SLICE) SDC=$(SLICE_SDC) THREADS=$(THREADS) $(SLICE_EXTRA)
+
+# From the fill stage on, a few of the slice's clock buffers are SLVT, so
+# those sessions read the SLVT buffers' Liberty too.
+SLVT_BUFFER_LIBS := EXTRA_LIBS=build/kit/asap7sc7p5t_INVBUF_SLVT_{CORNER}_nldm_220122.lib
 PERIOD_PS := 1176
 
 $(SLICE)/sig/1_synth: FORCE
@@ -71,7 +75,9 @@ $(eval $(call slice_stage,3_4_detail,flow/detail_place.tcl,$(SLICE)/3_3_resize.o
 $(eval $(call slice_stage,4_1_cts,flow/clock_tree.tcl,$(SLICE)/3_4_detail.odb,))
 $(eval $(call slice_stage,5_1_grt,flow/global_route.tcl,$(SLICE)/4_1_cts.odb,))
 $(eval $(call slice_stage,5_2_route,flow/detail_route.tcl,$(SLICE)/5_1_grt.odb,))
-$(eval $(call slice_stage,5_3_fill,flow/fill.tcl,$(SLICE)/5_2_route.odb,))
+# The slice's fill stage first swaps its latest clock buffers to SLVT.
+$(eval $(call slice_stage,5_3_fill,flow/slice/eco_fill.tcl,$(SLICE)/5_2_route.odb,flow/slice/late_clock.tcl))
+$(SLICE)/5_3_fill.odb $(SLICE)/final.odb: private SLICE_EXTRA := $(SLVT_BUFFER_LIBS)
 
 # Detailed routing runs on eight threads, the other stages on four.
 $(SLICE)/5_2_route.odb: private THREADS := 8
@@ -93,8 +99,10 @@ $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc: $(SL
 KLAYOUT := klayout
 SLICE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(PLATFORM)/lef/fakeregfile_128x64.lef
-CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(SLICE)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
 	python3 /opt/orfs/flow/util/generate_klayout_tech.py --template $< --output $@ \

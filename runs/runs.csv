@@ -12,3 +12,4 @@ slice-grt-2,c7f1f29,rop_slice,global route,30.0,0,7.9,0,,5521
 slice-route-2,c7f1f29,rop_slice,final (extracted),19.3,0,4.8,0,0,5521
 top-tree-2,bf818a1,rop_top,clock tree (no timing repair),-113.2,-25218,-86.4,,,
 top-grt-2,3d48a98,rop_top,global route (no timing repair),-145.8,-60795,-94.6,0,,
+slice-slvt-eco,e4bd4db,rop_slice,final after clock ECO (extracted),19.3,0,4.8,0,0,5521

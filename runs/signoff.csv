@@ -12,7 +12,7 @@ rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
 rop_slice,hold_slack_ns,0.004842
 rop_slice,period_ns,1.176
-rop_slice,power_mw,52.1199
+rop_slice,power_mw,52.1471
 rop_slice,setup_slack_ns,0.01934
 rop_slice,synth_cells,16811
 rop_slice,timed_endpoints,17646
