@@ -55,5 +55,15 @@ violations, most of them on M2 and M3 in the spine::
     eolKeepOut      9006   1773   1421
     EOL             1611    444    301
 
-The second pass was at 23,241 violations at 70% after 25 minutes when this
-record was written.
+The next passes took about 35 and 50 minutes each::
+
+    [INFO DRT-0199]   Number of violations = 37361.   (pass 1)
+    [INFO DRT-0199]   Number of violations = 8946.    (pass 2)
+    [INFO DRT-0199]   Number of violations = 7822.    (pass 3)
+
+At that rate the route could not end within the session, and the top has no
+GDS yet. The slowest areas are the spine's densest rows, where placement
+and the tree's repairs left M2 and M3 short of tracks. This route also read
+the slice's timing views from before the slice's SLVT clock-buffer swap
+(``runs/slice_clock_eco.rst``), so ``make`` now rebuilds the top from its
+scan stage.

@@ -14,14 +14,15 @@ ports in `doc/interface.rst`, and what chip integration needs in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 6d70395. The
-slice is routed to GDS, and its full `signoff run` ends SIGNOFF OPEN with one
-open item, the port skew of 36 registers. The top has its H-tree and clock
+The design is **not signed off** as a whole. The RTL is frozen at commit
+6d70395. The slice, `rop_slice`, is routed to GDS and **signed off**: its
+full `signoff run` ends SIGNOFF PASS with 27 checks passed in both modes
+(commit 40fa7b1, recorded in `runs/signoff.csv`). The top has its H-tree and clock
 tree and is globally routed with no overflow, but has no setup or hold
-repair yet. Its detailed route (flow of 3d48a98) was still running at this
-landing: the router's first pass left 37,361 violations, most of them
-spacing and end-of-line rules on M2 and M3 in the spine. Its GDS and
-sign-off run are open. Each figure below names the run and the commit that
+repair yet. Its detailed route (flow of 3d48a98) did not finish within the
+session: its passes left 37,361, 8,946 and 7,822 violations, most of them
+spacing and end-of-line rules on M2 and M3 in the spine's densest rows, at
+35 to 50 minutes a pass. Its GDS and sign-off run are open. Each figure below names the run and the commit that
 gave it.
 
 | target | limit | measured | run |
@@ -41,19 +42,20 @@ gave it.
 | top placed setup WNS at SS | about -60 ps or better | -1.8 ps, TNS -12.8 ps | `make top-detail` at a002494 |
 | slice utilization | 54% | 54.2% placed, 58% routed (outline 98.328 um square) | `scripts/check_floorplan.tcl`, final report |
 | scan chains | about 8 at the top, each under 2,000 flops | 8 top chains of 1,004 to 1,005, 8 slice chains of 1,853 and 1,852 | `make top-detail` at a002494 |
-| slice scan flush | every chain | 2 of 2 chains flush | `make check-scan-flush-slice` on the routed slice |
-| slice setup and hold, extracted | 0 | +19.3 ps at SS, +4.8 ps at FF | `signoff run signoff/rop_slice.toml` at 774007d |
-| slice port skew | 58.8 ps | 68.9 ps (36 bypass-data registers) | same run, open |
+| slice scan flush | every chain | 2 of 2 chains flush | `make check-scan-flush-slice` on the routed slice at 40fa7b1 |
+| slice setup and hold, extracted | 0 | +19.3 ps at SS, +4.8 ps at FF | `signoff run signoff/rop_slice.toml` at 40fa7b1 |
+| slice port skew | 58.8 ps | passes, after eight clock buffers were swapped to SLVT (68.9 ps before) | same run |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | same run, recorded |
 | top global route | no overflow | no overflow; setup WNS -145.8 ps, hold WNS -94.6 ps at SS (estimated parasitics, no timing repair) | `make top-route` at 3d48a98, not met |
 | top scan flush | every chain | 16 of 16 chains flush | `make check-scan-flush-top` on the global-routed top at 1f9b167 |
 | top SLVT share, hold-buffer area | 25%, 10% | 0% and 0% (no hold repair yet) | `make check-cell-mix-top` on the global-routed top |
 | top H-tree tap spread at SS / FF | 15 ps | 5.4 / 1.9 ps (estimate, placement parasitics) | tree stage at bf818a1 |
 | top register skew at SS / FF | 100 ps | 54.7 / 31.4 ps (top's own registers, placement parasitics) | tree stage at bf818a1 |
 | insertion at SS | 595 ps | 616.4 ps at the top's latest register (placement parasitics) | tree stage at bf818a1, not met |
-| SLVT share, hold-buffer area | 25%, 10% | slice 0% and 3.86% | `make check-cell-mix-slice` on the routed slice |
+| SLVT share, hold-buffer area | 25%, 10% | slice 0.04% (8 cells) and 3.86% | `make check-cell-mix-slice` on the routed slice at 40fa7b1 |
 | idle standard-cell power | 15% of full load | 3.3% for the whole unit (estimate: top placed, slices at global route) | `scripts/idle_power.sh` at 2fe4cf5 |
 | slice IR drop | 0.5% | passes | `signoff run signoff/rop_slice.toml` |
-| full sign-off of both levels | SIGNOFF PASS | slice OPEN, top not run | open |
+| full sign-off of both levels | SIGNOFF PASS | slice PASS, top not run | open for the top |
 
 Figures on the slice's SRAMs rest on their typical-only timing view and are
 estimates; the sign-off runs say so in their notes.
@@ -66,12 +68,10 @@ of every unit at full size, frozen at 6d70395, the self-checking bench with
 twelve runs, mutants and coverage above their bars at both levels, constraints
 for both modes at both levels, the top's placed timing (the fence path that
 missed by 17 ps was cut), the sixteen scan chains, and the slice through
-routing, GDS and its sign-off run with one open item.
+routing, GDS and a passing sign-off run.
 
 Open:
 
-- The slice's port skew: the extracted tree clocks 36 bypass-data registers
-  69 ps after the mean (signoff/pending).
 - The top's setup and hold repair. Each move of OpenROAD's repair recomputed
   every required time of both corners, and neither repair made progress in
   the time, so they are left to an ECO on the routed database. A bulk hold
