@@ -31,3 +31,5 @@ top-route-7,b0e8d72,rop_top,detailed route (69 violations after 7 passes; stoppe
 slice-pins-84nm,34c2e9f,rop_slice,sign-off of a scratch rebuild from the pins (SLVT setup swaps),15.8,0,6.4,0,0,3184
 top-tree-6,eabfb9d,rop_top,clock tree and setup repair (slice pins 84 nm; arm-gate enables buffered first),-11.5,-86,-47.9,,,
 top-grt-8,eabfb9d,rop_top,global route with hold chains (slice pins 84 nm),-46.6,-5650,9.1,0,,
+top-route-8,eabfb9d,rop_top,detailed route (7 passes on 14 threads; 5 M2 spacings at flop pins),,,,,5,
+top-eco-plan-8,eabfb9d,rop_top,fill-stage plan on extracted parasitics before 118 SLVT swaps (FF hold -10.6),-34.1,-727,-10.6,,,

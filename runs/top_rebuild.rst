@@ -349,3 +349,45 @@ supply net fell from 56 to 1 (``5_2_route_drc.rpt-1.rpt`` of each run), so
 the slice's new pin clearance answers the markers that the earlier route
 could not mend. The later passes, the fill stage and the sign-off run had
 not been reached when this record was written.
+
+The top's route on the slice of ``34c2e9f``, and the ECO
+--------------------------------------------------------
+
+The detailed route of this global route ran again from its start, alone on
+the machine on fourteen threads (flow at ``eabfb9d``), and ended in 4,367 s
+after its seven passes::
+
+    Number of violations = 21178, 3401, 2650, 171, 7, 5, 5
+    Router violations: 5 after at most 7 passes
+
+All five are M2 spacings between a flop and a wire of a net at the flop's
+pins (``5_2_route_drc.rpt``); none is at a slice pin or a supply net, where
+the route of ``b0e8d72`` ended with 56 of its 69.
+
+The fill stage's plan, on parasitics extracted from this route, read::
+
+    slack ss: setup wns -34.1 tns -727.1, hold wns 2.4 tns 0.0
+    slack ff: setup wns 194.6 tns 0.0, hold wns -10.6 tns -498.3
+    SLVT round 1: 100 endpoints fail setup, 110 cells swapped
+    SLVT round 2: 5 endpoints fail setup, 5 cells swapped
+    SLVT round 3: 3 endpoints fail setup, 3 cells swapped
+    slack ss: setup wns 0.4 tns 0.0, hold wns 2.4 tns 0.0
+    Hold repair: 128 endpoints fail, 128 pins get buffers
+
+so setup came out 12 ps better than the global route's estimate (-46.6 ps)
+before any swap, and 118 SLVT swaps met it at SS with 0.4 ps to spare
+(the plan aims at 5 ps); hold at FF needs 128 chain buffers.
+
+The ECO's detailed route then stopped 16 minutes into its first pass::
+
+    [ERROR DRT-1231] Pin u_retire_in.g_port\[2\].g_queue\[1\].entry_q\[54\]$_SDFFE_PN0P_/SE
+    does not have access point
+
+The flop and its scan-enable net were not among the ECO's edits; the
+nearest edit is an SLVT swap one row below. The pass had laid tracks over
+every guide of the die and counted 15,253 violations at 80% (the route
+stage's first pass: 12,315), so the router was routing the whole die again
+from the guides and the old wires saved nothing. The ECO now takes the
+wires off every signal net (47,385) after its edits and routes with the
+route stage's seven passes, since three would have left about 2,600
+violations by the route stage's own counts.

@@ -110,13 +110,32 @@ if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] >
   }
   global_route -end_incremental -congestion_report_file $results/5_3_eco_congestion.rpt
 
-  # At most three passes. On the route of b0e8d72 the route stage's passes
-  # after the fourth took about 15 minutes each and left 77, 69, 69 and 69
-  # violations: 56 of them are slice pins 48 nm from the slice's own M5
-  # straps, which no pass can mend, and the rest a dozen M2 spacings at flop
-  # pins. Three passes route the chains' nets; what is left is for the
-  # sign-off's checks.
-  detailed_route -output_drc $results/5_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 2 -verbose 1
+  # ALL SIGNAL WIRES
+  # On the route of eabfb9d the ECO's detailed route stopped in its first
+  # pass (DRT-1231) at the scan-enable pin of a flop whose net the ECO had
+  # not touched: the pin's old wire met no access point of the new pin
+  # patterns. That pass had already rerouted the whole die from the guides
+  # (track assignment over every guide, 15,253 violations at 80% of it
+  # against 12,315 in the route stage's first pass), so the old wires saved
+  # nothing. Every signal net now loses its wires and routes again from the
+  # global route's guides, which are kept.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "Signal nets whose wires were taken off for the ECO's route: $destroyed"
+
+  # As many passes as the route stage (seven), since this is a whole route
+  # again: on the route of eabfb9d those seven passes left 21,178, 3,401,
+  # 2,650, 171, 7, 5 and 5 violations. The earlier limit of three passes
+  # would have left about 2,600. What is left is for the sign-off's checks.
+  detailed_route -output_drc $results/5_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 6 -verbose 1
   set drc_count 0
   set report [open $results/5_3_eco_drc.rpt]
   foreach line [split [read $report] "\n"] {
