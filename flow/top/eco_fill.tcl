@@ -131,6 +131,36 @@ if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] >
   }
   puts "Signal nets whose wires were taken off for the ECO's route: $destroyed"
 
+  # LEAF CLOCK NETS
+  # The tree builder gave every clock net a non-default rule of double
+  # spacing. On the route of eabfb9d all 5 markers the route stage left, and
+  # all 12 that this ECO's route left, were M2 spacings at a flop's pins on
+  # a leaf clock net (a leaf gate's output to its 4 to 16 registers). Nets
+  # whose every load is a register route by the default rule; the trunk and
+  # the nets to gates, buffers, SRAMs and slices keep theirs.
+  set leaf_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set loads 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {[regexp {^(DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$loads > 0 && $registers == $loads} {
+      $net setNonDefaultRule NULL
+      incr leaf_nets
+    }
+  }
+  puts "Leaf clock nets routed by the default rule: $leaf_nets"
+
   # As many passes as the route stage (seven), since this is a whole route
   # again: on the route of eabfb9d those seven passes left 21,178, 3,401,
   # 2,650, 171, 7, 5 and 5 violations. The earlier limit of three passes

@@ -81,14 +81,16 @@ report_corner_slacks
 # a quarter faster, covers the path's deficit. The kit's flip-flops and
 # clock gates stay as they are: the clock tree was balanced on them. Up to
 # ten rounds: the fifth round of the first ECO still swapped 8 cells with 7
-# endpoints failing.
+# endpoints failing. The rounds go on while any endpoint is within the
+# margin: on the route of eabfb9d they stopped once none failed, at +0.4 ps,
+# and after the ECO's route the final report read -3.0 ps at SS.
 read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set slvt_gain 0.25
 set swaps {}
 foreach round {1 2 3 4 5 6 7 8 9 10} {
   set records {}
   foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 1000000 \
-                 -endpoint_path_count 1 -slack_max 0.0] {
+                 -endpoint_path_count 1 -slack_max $recovery_margin] {
     set cells {}
     set previous ""
     foreach point [get_property $end points] {
@@ -129,17 +131,68 @@ foreach round {1 2 3 4 5 6 7 8 9 10} {
       set deficit [expr {$deficit - $slvt_gain * $delay}]
     }
   }
-  puts "SLVT round $round: [llength $records] endpoints fail setup, $count cells swapped"
+  puts "SLVT round $round: [llength $records] endpoints within $recovery_margin ps of setup, $count cells swapped"
   if {$count == 0} {
     break
   }
 }
 report_corner_slacks
 
+# SLEW BY SLVT
+# On the route of eabfb9d, after the ECO, an RVT inverter that drives one
+# bit of the configuration data to all four slices read 326 ps of slew at SS
+# against the 320 ps limit. Drivers of nets over 300 ps here are swapped to
+# their SLVT twins, which drive harder on the same footprint. The limit is
+# set in this session only, which saves no database and writes no SDC.
+set slew_limit 300.0
+set_max_transition $slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_swaps 0
+set slew_left 0
+foreach line [split $slew_report "\n"] {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    stage_fail "unparsed slew line: $line"
+  }
+  set pin [get_pins $name]
+  set driver ""
+  foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set driver [get_cells -of_objects $candidate]
+  }
+  if {$driver eq ""} {
+    incr slew_left
+    continue
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name $driver]]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $swaps [$inst getName]] || ![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]
+      || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+    incr slew_left
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} {
+    incr slew_left
+    continue
+  }
+  $inst swapMaster $twin
+  dict set swaps [$inst getName] [$twin getName]
+  incr slew_swaps
+}
+puts "Slew: $slew_swaps drivers swapped to SLVT for slews over $slew_limit ps at SS, $slew_left pins left"
+report_corner_slacks
+
 # HOLD
-# One round of chains for the endpoints that still fail hold. Endpoints
-# whose paths meet a chain of this round are counted and left for later.
-set plan [hold_plan]
+# One round of chains for the endpoints within 5 ps of hold, and 20 ps on
+# paths from input ports (hold_plan): on the route of eabfb9d, endpoints at
+# a few ps after the plan read -2.3 ps at FF after the ECO's route, and the
+# sign-off run read the port paths a further 11.6 ps lower. Endpoints whose
+# paths meet a chain of this round are counted and left for later.
+set plan [hold_plan 5.0 20.0]
 
 set channel [open $results/5_3_eco_plan.txt w]
 foreach name $removals {

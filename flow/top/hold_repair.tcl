@@ -26,19 +26,35 @@ set hold_setup_reserve 20.0
 # those of one timing update, so two chains must never meet on one path: an
 # endpoint whose path holds a pin already planned in this round, or whose
 # chosen pin lies on a path already planned, waits for the next round.
-proc hold_plan {} {
+# Endpoints whose hold slack is below the limit (ps) get chains: 0 at global
+# route, above it in the ECO, since a route moves hold slack by a few ps.
+# Paths from input ports may have a limit of their own (port_limit): the
+# ports' delays count from the register nearest the mean clock arrival,
+# which a session with several corners picks for all of them at once and
+# the sign-off for each corner alone. On the route of eabfb9d that register
+# was 11.6 ps later at FF in the flow's final session than in the sign-off
+# run, whose port paths then failed hold by 13.8 ps where the flow read 2.3.
+proc hold_plan {{limit 0.0} {port_limit ""}} {
   global hold_delay hold_setup_cost hold_margin hold_setup_reserve
+  set search $limit
+  if {$port_limit ne ""} {
+    set search [expr {max($limit, $port_limit)}]
+  }
 
   # Paths first, slacks after: a slack query can free the path objects.
   set records {}
   foreach corner {ss ff} {
     foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
-                   -endpoint_path_count 1 -slack_max 0.0] {
+                   -endpoint_path_count 1 -slack_max $search] {
       set pins {}
       foreach point [get_property $end points] {
         lappend pins [get_property $point pin]
       }
-      lappend records [list $corner [get_full_name [$end pin]] [get_property $end slack] $pins]
+      set slack [get_property $end slack]
+      if {$port_limit ne "" && $slack >= $limit && [get_ports -quiet [get_full_name [lindex $pins 0]]] eq ""} {
+        continue
+      }
+      lappend records [list $corner [get_full_name [$end pin]] $slack $pins]
     }
   }
 
@@ -106,7 +122,7 @@ proc hold_plan {} {
       dict set claimed $other 1
     }
   }
-  puts "Hold repair: [dict size $needs] endpoints fail, [dict size $plan] pins get buffers,\
+  puts "Hold repair: [dict size $needs] endpoints below $limit ps (from ports: $search ps), [dict size $plan] pins get buffers,\
     $limited endpoints limited by setup, $deferred wait for the next round"
   return $plan
 }
