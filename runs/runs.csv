@@ -33,3 +33,5 @@ top-tree-6,eabfb9d,rop_top,clock tree and setup repair (slice pins 84 nm; arm-ga
 top-grt-8,eabfb9d,rop_top,global route with hold chains (slice pins 84 nm),-46.6,-5650,9.1,0,,
 top-route-8,eabfb9d,rop_top,detailed route (7 passes on 14 threads; 5 M2 spacings at flop pins),,,,,5,
 top-eco-plan-8,eabfb9d,rop_top,fill-stage plan on extracted parasitics before 118 SLVT swaps (FF hold -10.6),-34.1,-727,-10.6,,,
+top-final-8,67a0b35,rop_top,final report after the ECO's whole route (12 NDR spacings; FF hold -2.3),-3.0,-9,-2.3,,12,7046
+top-eco-9,cfd30ad,rop_top,scratch ECO and final stage on the route of eabfb9d (FF hold +3.2; 745 chains),0.2,0,3.2,,6,

@@ -391,3 +391,31 @@ from the guides and the old wires saved nothing. The ECO now takes the
 wires off every signal net (47,385) after its edits and routes with the
 route stage's seven passes, since three would have left about 2,600
 violations by the route stage's own counts.
+
+The ECO of ``cfd30ad``, a scratch run
+-------------------------------------
+
+After the sign-off run of ``67a0b35`` (``runs/top_signoff_second.rst``)
+the ECO's plan changed (``cfd30ad``), and the fill stage and the final
+stage of that commit ran on the same route database in a scratch worktree,
+on fourteen threads, beside the sign-off run and the own checks::
+
+    SLVT rounds 1 to 6: 140, 13, 2, 1, 1, 0 endpoints within 5.0 ps of setup
+    slack ss: setup wns 6.1 tns 0.0 (plan)
+    Slew: 13 drivers swapped to SLVT for slews over 300.0 ps at SS, 31 pins left
+    Hold repair: 747 endpoints below 5.0 ps (from ports: 20.0 ps), 745 pins get buffers
+    Leaf clock nets routed by the default rule: 386
+    Number of violations = 18475, 2648, 1979, 152, 8, 7, 6
+    slack ss: setup wns 0.2 tns 0.0, hold wns 13.9 tns 0.0   (final stage)
+    slack tt: setup wns 155.4 tns 0.0, hold wns 7.9 tns 0.0
+    slack ff: setup wns 213.7 tns 0.0, hold wns 3.2 tns 0.0
+
+The final stage's report listed no slew over its limit. Of the 6 router
+markers, 5 are M2 spacings at flops on clock nets and 1 a net beside VDD;
+they were not read further. No GDS, sign-off run or flat check was made of
+this scratch result: the figures are the flow's own, with all three corners
+in one session, so the sign-off's port hold at FF may read up to about 12
+ps lower (see ``runs/top_signoff_second.rst``). ``make top-final`` at
+``cfd30ad`` reruns the top's global route (its hold script changed, with
+the same plan for that stage) and, if the global route's database is the
+same, only the ECO onward.
