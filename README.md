@@ -18,40 +18,28 @@ The design is **not signed off** as a whole. The RTL is frozen at commit
 6d70395. The slice, `rop_slice`, is routed to GDS and **signed off**: on the
 flow of 34c2e9f, built by `make`, its full `signoff run` ends SIGNOFF PASS
 with 27 checks passed in both modes and the record written (setup +15.8 ps
-at SS, hold +6.4 ps at FF; `runs/signoff.csv`). Its earlier sign-off at
-40fa7b1, with pins 48 nm from its M5 straps, passed with 27 checks as well. The top, `rop_top`, has had its GDS and one
-full sign-off run in both modes, which ended **SIGNOFF FAIL** with 22 checks
-passed and grid, routing, IR, DRC, LVS, slack and clocks failed (flow at
-094c211, recorded in `runs/signoff.csv`, `runs/top_signoff_first.rst`): its
-detailed route was stopped after three passes with 2,724 violations on M2
-and M3, which make the routing, DRC and LVS failures, and timing missed by
--15.9 ps (setup, SS) and -15.8 ps (hold, FF), since the ECO's hold chains
-waited for a clean route.
+at SS, hold +6.4 ps at FF; `runs/signoff.csv`).
 
-The top's flow has since changed to answer those misses (supply pins of the
-slice-tap buffers, M5 straps over the spine SRAMs, smaller leaf clock-gate
-groups, hold chains with a 20 ps margin, a route of up to twelve passes and
-the ECO applied to whatever it leaves; `runs/top_rebuild.rst`), and the
-top's clock tree is now built of SLVT cells without the tree builder's
-padding above directly driving leaf gates (b0e8d72), which took the top's
-latest register from 603.4 ps to 504.1 ps at SS before routing. Both
-levels were rebuilt from a clean checkout at b0e8d72: the slice again
-signed off (SIGNOFF PASS, 28 checks), and the top reached global route with
-no overflow and hold met at both corners on estimated parasitics. Its
-detailed route came to 69 violations after seven passes, 56 of them slice
-pins 48 nm from the slice's own M5 straps (72 nm asked), and was stopped for
-memory in its eighth pass, so the top has no GDS or sign-off run on the new
-flow, and its sign-off figures below are still those of 094c211.
+The top, `rop_top`, built on that slice (flow at eabfb9d to its detailed
+route, 67a0b35 for the ECO and the final files), is routed to GDS, and its
+full sign-off run in both modes, recorded in `runs/signoff.csv`, ends
+**SIGNOFF FAIL** with 22 checks passed (`runs/top_signoff_second.rst`).
+Routing, DRC, LVS, static IR drop (VDD 1.98% against 2.0%) and clock slew
+(33.1 ps at TT) now pass; they failed only on their pending rows, which are
+removed. What fails is setup by 3.0 ps at SS on 4 endpoints, hold by
+13.8 ps at FF on 107 raster and scan input paths (the flow read 2.3 ps:
+the sign-off picks each corner's reference register for port delays
+alone), and one slew of 326 ps against 320 at SS. Flat across both levels,
+insertion is 527.4 ps (595) but skew 105.8 ps (100) at SS, and flat setup
+misses by 51.8 ps on the merged reset register's path into a slice's clock
+gate. Idle power (6.0%), cell mix, scan flush of all 16 chains and the
+four-state check pass on this build.
 
-The slice's pins now keep 84 nm from its straps, and its fill stage swaps
-cells on paths within 10 ps of setup to SLVT (34c2e9f). A scratch rebuild
-of the slice with these changes, and then `make` on the committed flow,
-routed clean and ended SIGNOFF PASS with the same figures. The top, built
-again on that slice (eabfb9d), reached global route with no overflow,
-setup -46.6 ps at SS and hold met at both corners; its detailed route's
-second pass left 3,401 violations with 1 M5 marker at a supply net, where
-the earlier route had 56, and the route had not ended when this was
-written.
+The ECO was then changed to answer the timing and slew misses (cfd30ad). A
+scratch run of it on the same route ended with setup +0.2 ps at SS, hold
+met at all three corners and no slew over the limit in the flow's own final
+report, and 6 router markers; it has no GDS or sign-off run yet
+(`runs/top_rebuild.rst`).
 Each figure below names the run and the commit that gave it.
 
 | target | limit | measured | run |
@@ -88,20 +76,23 @@ Each figure below names the run and the commit that gave it.
 | top global route, new slice | no overflow | no overflow; setup WNS -46.6 ps, TNS -5.7 ns at SS, hold WNS +9.1 ps at SS and 0.0 ps at FF (estimated parasitics) | `make build/rop_top/5_1_grt.odb` at eabfb9d, setup not met |
 | top detailed route | no violation | 2,724 router violations after three passes (M2 and M3) | `make top-final` at 094c211, not met |
 | top detailed route, SLVT tree | no violation | 69 after seven passes (56 M5 at slice pins, 12 M2 at flop pins, 1 M3); stopped for memory in the eighth | `make top-final` at b0e8d72, not met |
-| top setup and hold, extracted | 0 | setup -15.9 ps at SS (5 endpoints), hold -15.8 ps at FF (54 endpoints) | `signoff run signoff/rop_top.toml` at 094c211, not met |
-| top flat timing, both levels extracted | 0 | setup -15.9 ps at SS; hold -31.0 ps at SS and -21.0 ps at FF, both modes | `make check-flat-timing` at 094c211, not met |
-| top port registers against the mean | 58.8 ps | 35.0 ps at SS, 960 port registers | same sign-off run |
-| top clock slew at TT | 60 ps | 78.4 ps at 33 register clock pins | same sign-off run, not met |
+| top detailed route, new slice | no violation | 5 after seven passes (M2 at flop pins), 4,367 s on 14 threads | `make top-final` at eabfb9d |
+| top ECO route, every net again | no violation | 12 router markers after seven passes, all leaf clock nets' double spacing; sign-off routing counts 0 | `make top-final` at 67a0b35 |
+| top routing, DRC, LVS at sign-off | pass | 0 rule violations, 0 shorts, 0 opens; 258 deck rules with no marker | `signoff run signoff/rop_top.toml --record` at 67a0b35 |
+| top static IR drop | 2.0% share | VDD 1.981%, VSS 1.937% | same run |
+| top setup and hold at sign-off | 0 | setup -3.0 ps at SS (4 endpoints); hold -13.8 ps at FF (107), -6.6 ps at SS, -6.3 ps at TT | same run, not met |
+| top slew and capacitance | 320 ps | 326.1 ps at SS at one pin; capacitance passes | same run, not met |
+| top clock slew at TT, port registers | 60 ps, 58.8 ps | 33.1 ps; 27.2 ps at SS (958 port registers) | same run |
+| top flat timing, both levels extracted | 0 | setup -51.8 ps at SS (reset register into a slice clock gate); hold -27.2 ps at SS and -29.9 ps at FF | `make check-flat-timing` at 67a0b35, not met |
+| flat insertion, skew, tap spread at SS / FF | 595, 100, 15 ps | 527.4 / 355.5 ps; 105.8 / 83.2 ps; 3.9 / 2.1 ps | `make check-clock` at 67a0b35, skew not met at SS |
+| top idle power | 15% of full load | 6.0% (1.802 of 30.051 mW) | `make check-idle-power` at 67a0b35 |
+| top SLVT share, hold-buffer area | 25%, 10% | 3.40% (1,595 of 46,873 cells), 1.79% | `make check-cell-mix-top` at 67a0b35 |
+| top scan flush | every chain | 16 of 16 chains flush | `make check-scan-flush-top` at 67a0b35 |
+| top ECO of cfd30ad, scratch | 0 | setup +0.2 ps at SS, hold +3.2 ps at FF, no slew over the limit, 6 router markers (flow's final report) | scratch fill and final stages at cfd30ad, no sign-off yet |
 | top clock slew at TT, tree estimate | 60 ps | 33.3 ps worst of 8,041 register clock pins (placement parasitics) | `scripts/tree_clock_slew.tcl` on the tree at ddd0013, estimate |
-| top scan flush | every chain | 16 of 16 chains flush | `make check-scan-flush-top` on the final top at 094c211 |
-| top SLVT share, hold-buffer area | 25%, 10% | 0.91% (420 of 46,334 cells), 1.75% | `make check-cell-mix-top` on the final top at 094c211 |
-| H-tree tap spread at SS / FF | 15 ps | 10.6 / 8.5 ps | `make check-clock`, flat and extracted, at 094c211 |
-| register skew at SS / FF | 100 ps | 106.4 / 96.0 ps across both levels | same run, not met at SS |
-| insertion at SS / FF | 595 ps | 597.2 / 397.0 ps at the latest register of both levels | same run, not met at SS |
 | SLVT share, hold-buffer area | 25%, 10% | slice 0.04% (8 cells) and 3.86% | `make check-cell-mix-slice` on the routed slice at 40fa7b1 |
-| idle standard-cell power | 15% of full load | 3.3% for the whole unit (estimate: top placed, slices at global route) | `scripts/idle_power.sh` at 2fe4cf5 |
 | slice IR drop | 0.5% | passes | `signoff run signoff/rop_slice.toml` |
-| full sign-off of both levels | SIGNOFF PASS | slice PASS; top FAIL (22 passed; grid, routing, IR, DRC, LVS, slack, clocks failed) | both runs recorded in `runs/signoff.csv` |
+| full sign-off of both levels | SIGNOFF PASS | slice PASS; top FAIL (22 passed; failed slack, electrical, and routing, IR, DRC, LVS and clocks only on their removed pending rows) | both runs recorded in `runs/signoff.csv`, top at 67a0b35 |
 
 Figures on the slice's SRAMs rest on their typical-only timing view and are
 estimates; the sign-off runs say so in their notes.
@@ -112,51 +103,38 @@ Closed: the specification and interface, the review tables
 (`doc/design_review.rst`), the reference model and the Murphi models, the RTL
 of every unit at full size, frozen at 6d70395, the self-checking bench with
 twelve runs, mutants and coverage above their bars at both levels, constraints
-for both modes at both levels, the top's placed timing (the fence path that
-missed by 17 ps was cut), the sixteen scan chains, the slice through
-routing, GDS and a passing sign-off run, and the top through GDS, a full
-sign-off run in both modes (failing), flat timing and the flat clock report
-with both levels' extracted parasitics, scan flush and cell mix.
+for both modes at both levels, the sixteen scan chains, the slice through
+routing, GDS and a passing sign-off run, and the top through routing, GDS,
+a full sign-off run in both modes (failing on timing and one slew), flat
+timing and the flat clock report with both levels' extracted parasitics,
+idle power, scan flush and cell mix. The top's routing, DRC, LVS, IR drop
+and clock slew pass its sign-off (67a0b35).
 
 Open (each stands in `signoff/pending`, with the figure of the last run
 that measured it):
 
-- The top's detailed route. At the 32.40 um spine it stalled near 7,800
-  violations, and at 43.20 um it reached 2,724 after three passes
-  (094c211, `runs/top_route_second.rst`). On the flow of b0e8d72 it came to
-  20,183, 3,449, 2,717, 169, 77, 69 and 69 violations in seven passes (18 to
-  22 minutes for the first three on fourteen threads, then 3 to 15), and
-  its eighth pass was stopped for memory at 39 GB with a scratch slice
-  route running beside it (`runs/top_rebuild.rst`). 56 of the 69 are slice
-  pins 48 nm from the slice's M5 straps, which 34c2e9f moves to 84 nm; the
-  other 12 are M2 spacings at flop pins. The route stage now stops after
-  seven passes, and the fill stage's ECO routes the marked nets again
-  (39c723e, 24ce648). The top has not been routed on the new slice, and a
-  route of the top must run alone on this machine.
-- The top's timing (flow at 094c211): hold -15.8 ps at FF on 54 endpoints,
-  whose chains the ECO then left out of a route with violations, and setup
-  -15.9 ps at SS on 5 endpoints after 420 SLVT swaps. The flow now plans
-  hold chains with a 20 ps margin at global route and applies the ECO's
-  chains in any case.
-- Flat across both levels at SS (094c211): insertion 597.2 ps (595), skew
-  106.4 ps (100) and hold -31.0 ps. With the SLVT tree (b0e8d72) the top's
-  own registers reach 504.1 ps at the latest and spread over 75.9 ps at SS
-  on placement parasitics; the flat figures on the routed top are not
-  measured yet.
-- Clock slew at TT: 78.4 ps (60) at 33 register clock pins at 094c211. The
-  new tree's leaf gates drive at most 16 registers within 12 um, and its
-  worst register clock pin reads 33.3 ps with placement parasitics
-  (`scripts/tree_clock_slew.tcl` at ddd0013); the sign-off has not seen it.
-- The top's static IR drop: VDD 2.45% at the map SRAM against the top's
-  2.0% share, on the flow at 9d66519 (a run on the earlier machine, not
-  recorded). M5 straps over the spine SRAMs were added at 516cdbd and are
-  not measured yet.
-- The idle-power check was not rerun on the routed top.
+- The top's timing at sign-off (67a0b35): setup -3.0 ps at SS on 4
+  endpoints in the overlap queue, hold -13.8 ps at FF, -6.6 ps at SS and
+  -6.3 ps at TT on raster and scan inputs. The ECO of cfd30ad plans for 5 ps
+  of setup and for 20 ps of hold on port paths; its scratch run read +0.2 ps
+  and +3.2 ps in the flow's final session, not yet signed off.
+- One slew of 326.1 ps at SS (320) at an RVT inverter driving a
+  configuration bit to all four slices; the ECO of cfd30ad swaps such
+  drivers to SLVT.
+- Flat register skew at SS: 105.8 ps (100), from a slice register at
+  421.6 ps to a spine SRAM's clock pin at 527.4 ps (FF 83.2 ps passes).
+- Flat setup -51.8 ps at SS from the spine's reset register into a slice's
+  clock gate enable, which the top meets by 6.5 ps on the slice's timing
+  view; synthesis merged the four slice reset registers into the spine's.
+  Flat hold -27.2 ps at SS and -29.9 ps at FF on raster and scan inputs.
 - The H-tree routes on M2 to M7: holding the clock nets to M6 and M7 left the
   global route overflowing.
 - The top's own logic is about three times the plan's estimate, so the spine
   is 43.20 um wide and the die 250.56 um square instead of the planned 20 to
   25 um and 230 um.
+- The top's detailed route takes about 75 minutes alone on fourteen threads,
+  and the ECO routes the whole die again (another 75): a route of the top
+  must run alone on this machine.
 
 ## Tools
 
