@@ -147,8 +147,9 @@ Findings on the plan
        check on the flow at ``9d66519``, on the machine before the present
        one and not recorded in ``runs/signoff.csv``: VDD 2.45% at the map
        SRAM, over the 2.0% share, VSS within it. Eight pairs of M5 straps
-       over each spine SRAM followed (``516cdbd``); their drop is not yet
-       measured (``runs/top_rebuild.rst``)
+       over each spine SRAM followed (``516cdbd``); the top's recorded
+       sign-off run on the flow at ``67a0b35`` reads VDD 1.981% and VSS
+       1.937%, both within the 2.0% share (``runs/top_signoff_second.rst``)
 
 
 Cases from a second review
