@@ -31,6 +31,12 @@ if {[info exists ::env(SYNTH_PARAMS)]} {
 read_slang {*}$slang_args {*}$::env(VERILOG_FILES)
 hierarchy -check -top $design
 
+# KEPT REGISTERS
+# A register whose variable carries (* keep *) in the RTL stays a flop of its
+# own: synthesis merges registers of equal inputs, which made one reset
+# register drive the spine and all four slices across the die.
+setattr -set keep 1 {w:*} {a:keep} %i {%ci1:+[Q]} {t:$*dff*} %i
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc -run :fine
 opt -fast -full

@@ -16,8 +16,11 @@ module clock_ctrl (
 
   localparam int IDLE_CYCLES = 16;
 
-  logic       spine_rst_q;
-  logic [3:0] slice_rst_q;
+  // Kept apart in synthesis (the flow keeps registers marked keep): merged
+  // with the spine's, one register drove all five resets across the die, and
+  // flat timing missed setup by 51.8 ps into a slice's clock gate enable.
+  (* keep *) logic       spine_rst_q;
+  (* keep *) logic [3:0] slice_rst_q;
   logic [4:0] idle_count_q;
   logic       gate_open_q;
   logic       activity;

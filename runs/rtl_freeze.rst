@@ -38,3 +38,17 @@ grant), one stale tag bit after the sweep (a tag is only read with its owner
 bit, which the sweep clears), one bypass bit on the retire read (a raster
 write there collides and writes the same tag back), and ``grant_room_two``
 (a retire waits one more cycle under contention).
+
+Changes after the freeze
+------------------------
+
+- The spine's reset register and the four slice reset registers of the
+  clock control carry ``(* keep *)``, and synthesis keeps a register so
+  marked as a flop of its own. Reason, from a report: flat timing of the
+  top built at ``67a0b35`` missed setup by 51.8 ps at SS from
+  ``spine_rst_n`` across the die into a slice's clock gate enable, because
+  synthesis had merged the five registers of equal inputs into one that
+  drove the spine and all four slices. The new netlist has the five flops
+  (top synthesis at this commit); the bench, the top's mutants, coverage
+  and the four-state reset check were run again on it (results in the
+  README). The slice's RTL is unchanged.
