@@ -87,9 +87,13 @@ check-views: check-views-slice check-views-top
 # The five H-tree tap pins, by instance path, as the tree script names them.
 TAP_PINS ?= clkbuf_htree_slice0_tap/Y clkbuf_htree_slice1_tap/Y clkbuf_htree_slice2_tap/Y clkbuf_htree_slice3_tap/Y clkbuf_htree_spine_tap/Y
 
+# Both corners run, and the target fails if either does.
 check-clock: check-views
-	VIEWS=$(VIEWS) CORNER=ss TAP_PINS="$(TAP_PINS)" $(CHECK_STA) scripts/clock_report.tcl
-	VIEWS=$(VIEWS) CORNER=ff TAP_PINS="$(TAP_PINS)" $(CHECK_STA) scripts/clock_report.tcl
+	status=0; \
+	for corner in ss ff; do \
+	  VIEWS=$(VIEWS) CORNER=$$corner TAP_PINS="$(TAP_PINS)" $(CHECK_STA) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # FLAT TIMING
 check-flat-timing: check-views
