@@ -64,6 +64,7 @@ foreach cell [get_cells -filter "ref_name =~ fakeregfile_*"] {
   incr index
 }
 puts "Gave $index SRAMs a clock buffer"
+set macro_buffer_count $index
 
 # H-TREE
 # Arm gates: the four slice gates stand at the root of their arms at the
@@ -538,6 +539,57 @@ while {$slice_count < 12} {
   estimate_parasitics -placement
 }
 puts "Added $slice_count delay buffers below each slice tap"
+
+# SRAM CLOCK DEPTH
+# Each spine SRAM's clock buffer hangs on a leaf net of the register tree,
+# so its pins come one buffer after the registers. In the signed-off build
+# of 67a0b35 the latest flat sink was the SRAM u_queue_ram1 at 527.4 ps at
+# SS, 105.8 ps after the earliest slice register, over the 100 ps skew
+# limit; the top's registers had spanned 428.2 to 504.1 ps (mean 466.8 ps)
+# at this stage of the build before. A buffer whose SRAM pins arrive more
+# than 30 ps after the top registers' mean is moved up the tree one net at
+# a time, to the input of the buffer that drove it, while that makes its
+# pins earlier; it never climbs above a clock gate or onto the H-tree.
+set register_mean [mean [lmap pin [concat $other_pins $always_on_pins] {corner_arrival $pin ss}]]
+set hoisted 0
+for {set i 0} {$i < $macro_buffer_count} {incr i} {
+  set buffer [$block findInst clkbuf_macro_$i]
+  set sram_pins [get_pins -of_objects [get_nets clknet_macro_$i] -filter "direction == input"]
+  set late [tcl::mathfunc::max {*}[lmap pin $sram_pins {corner_arrival $pin ss}]]
+  set start $late
+  for {set level 0} {$level < 3 && $late - $register_mean > 30.0} {incr level} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set driver_term [$net getFirstOutput]
+    if {$driver_term eq "NULL"} {
+      break
+    }
+    set driver [$driver_term getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [string match clkbuf_htree_* [$driver getName]]
+        || [$driver isDoNotTouch] || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq "NULL" || [$upper isDoNotTouch]} {
+      break
+    }
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set moved [tcl::mathfunc::max {*}[lmap pin $sram_pins {corner_arrival $pin ss}]]
+    if {$moved >= $late} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set late $moved
+    incr hoisted
+  }
+  puts [format "SRAM clock buffer clkbuf_macro_%d: %.1f ps, now %.1f ps (register mean %.1f ps)" \
+    $i $start $late $register_mean]
+}
+puts "SRAM clock buffers moved up one net: $hoisted times"
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
