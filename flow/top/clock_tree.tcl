@@ -541,15 +541,57 @@ while {$slice_count < 12} {
 puts "Added $slice_count delay buffers below each slice tap"
 
 # SRAM CLOCK DEPTH
-# Each spine SRAM's clock buffer hangs on a leaf net of the register tree,
-# so its pins come one buffer after the registers. In the signed-off build
-# of 67a0b35 the latest flat sink was the SRAM u_queue_ram1 at 527.4 ps at
-# SS, 105.8 ps after the earliest slice register, over the 100 ps skew
-# limit; the top's registers had spanned 428.2 to 504.1 ps (mean 466.8 ps)
-# at this stage of the build before. A buffer whose SRAM pins arrive more
-# than 30 ps after the top registers' mean is moved up the tree one net at
-# a time, to the input of the buffer that drove it, while that makes its
-# pins earlier; it never climbs above a clock gate or onto the H-tree.
+# In the signed-off build of 67a0b35 the latest flat sink was the SRAM
+# u_queue_ram1 at 527.4 ps at SS, 105.8 ps after the earliest slice
+# register, over the 100 ps skew limit. The builder takes each SRAM's clock
+# buffer as the root of a clock net of its own and gives the SRAM's two
+# clock pins a buffer each below it (clkbuf_1_*_clknet_macro_*), so the
+# pins came two buffers after the registers: at this stage of the build of
+# e44a9c4 they arrived at about 510 ps against a register mean of 478.1 ps
+# (placement parasitics). That level is taken out, so the SRAM's own buffer
+# drives both pins again.
+set collapsed 0
+for {set i 0} {$i < $macro_buffer_count} {incr i} {
+  set macro_net [$block findNet clknet_macro_$i]
+  set pending [list $macro_net]
+  set tree_buffers {}
+  set sram_terms {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkbuf_* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+        lappend tree_buffers $load
+        lappend pending [[$load findITerm Y] getNet]
+      } elseif {[[$load getMaster] isBlock]} {
+        lappend sram_terms $iterm
+      }
+    }
+  }
+  foreach iterm $sram_terms {
+    $iterm disconnect
+    $iterm connect $macro_net
+  }
+  foreach buffer $tree_buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    incr collapsed
+  }
+}
+puts "Buffers taken out between the SRAMs' clock buffers and their pins: $collapsed"
+estimate_parasitics -placement
+
+# A buffer whose SRAM pins still arrive more than 30 ps after the top
+# registers' mean is moved up the tree one net at a time, to the input of
+# the buffer that drove it, while that makes its pins earlier; it never
+# climbs above a clock gate or onto the H-tree.
 set register_mean [mean [lmap pin [concat $other_pins $always_on_pins] {corner_arrival $pin ss}]]
 set hoisted 0
 for {set i 0} {$i < $macro_buffer_count} {incr i} {
@@ -586,8 +628,8 @@ for {set i 0} {$i < $macro_buffer_count} {incr i} {
     set late $moved
     incr hoisted
   }
-  puts [format "SRAM clock buffer clkbuf_macro_%d: %.1f ps, now %.1f ps (register mean %.1f ps)" \
-    $i $start $late $register_mean]
+  puts [format "SRAM clock pins behind clkbuf_macro_%d: %s, latest %.1f ps, now %.1f ps (register mean %.1f ps)" \
+    $i [llength $sram_pins] $start $late $register_mean]
 }
 puts "SRAM clock buffers moved up one net: $hoisted times"
 detailed_placement
