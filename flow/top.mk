@@ -135,16 +135,21 @@ runs/rop_top_placed.png: $(TOP)/3_4_detail.odb flow/top/picture.tcl flow/top/pic
 	DESIGN=rop_top RESULTS=$(TOP) BOXES=$(TOP)/picture_boxes.txt $(OPENROAD) flow/top/picture.tcl > $(TOP)/logs/picture.log
 	$(PYTHON_EXE) flow/top/picture.py $(TOP)/picture_boxes.txt $@
 
+# The routed top from its GDS, routing layers only.
+runs/rop_top.png: $(TOP)/final.gds flow/top/routed_picture.py
+	$(KLAYOUT) -zz -rd gds=$< -rd layer_properties=$(PLATFORM)/KLayout/asap7.lyp -rd out=$@ -r flow/top/routed_picture.py
+
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_6_pins.odb
 top-place: $(TOP)/3_3_resize.odb
 top-detail: $(TOP)/3_4_detail.odb
 top-picture: runs/rop_top_placed.png
+top-routed-picture: runs/rop_top.png
 top-cts: $(TOP)/4_1_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
-.PHONY: top-synth top-floorplan top-place top-detail top-picture top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-detail top-picture top-routed-picture top-cts top-route top-final
 
 # HAND-OFF VIEWS
 # For each level: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC.
