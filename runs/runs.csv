@@ -35,3 +35,8 @@ top-route-8,eabfb9d,rop_top,detailed route (7 passes on 14 threads; 5 M2 spacing
 top-eco-plan-8,eabfb9d,rop_top,fill-stage plan on extracted parasitics before 118 SLVT swaps (FF hold -10.6),-34.1,-727,-10.6,,,
 top-final-8,67a0b35,rop_top,final report after the ECO's whole route (12 NDR spacings; FF hold -2.3),-3.0,-9,-2.3,,12,7046
 top-eco-9,cfd30ad,rop_top,scratch ECO and final stage on the route of eabfb9d (FF hold +3.2; 745 chains),0.2,0,3.2,,6,
+top-tree-10,904e9d4,rop_top,tree repair (SRAM clock level taken out; placement parasitics),-24.0,-544,,,,
+top-grt-10,904e9d4,rop_top,global route with hold chains (1611 buffers),-58.5,-4342,1.8,0,,
+top-route-10,904e9d4,rop_top,detailed route (7 passes on 14 threads; 9 M2 spacings and 1 M4 EOL),,,,,10,
+top-eco-plan-10,904e9d4,rop_top,fill-stage plan on extracted parasitics before 395 SLVT swaps and 520 hold buffers,-38.1,-2174,-14.9,,,
+top-final-10,904e9d4,rop_top,final report after the ECO's whole route (FF hold +2.7; TT +7.8),1.7,0,14.7,,0,7087
