@@ -10,36 +10,34 @@ at once. It is built in ASAP7 at 850 MHz (1.176 ns) as one hierarchical block,
 ports in `doc/interface.rst`, and what chip integration needs in
 `doc/integration.rst`.
 
-![rop_top after detailed placement (flow at b3ebd81): four mirrored slices (grey) around the cross-shaped spine, the five spine SRAMs (gold) and the spine cells coloured by unit](runs/rop_top_placed.png)
+![rop_top routed (flow at 904e9d4), routing layers M2 to M7 from its GDS: four mirrored slices with their SRAM columns around the cross-shaped spine](runs/rop_top.png)
+
+The placed top, coloured by unit (flow at b3ebd81), is in `runs/rop_top_placed.png`.
 
 ## Status
 
-The design is **not signed off** as a whole. The RTL is frozen at commit
-6d70395. The slice, `rop_slice`, is routed to GDS and **signed off**: on the
-flow of 34c2e9f, built by `make`, its full `signoff run` ends SIGNOFF PASS
-with 27 checks passed in both modes and the record written (setup +15.8 ps
-at SS, hold +6.4 ps at FF; `runs/signoff.csv`).
+Both levels are routed to GDS and **signed off** by their full `signoff
+run` in both modes, recorded in `runs/signoff.csv`; the project's own flat
+timing still fails hold at FF by 4.8 ps, and the H-tree's layers differ
+from the plan (see Closed and open). The RTL was frozen at commit 6d70395;
+one change followed, with its reason from the flat timing report: the five
+reset registers of the clock control are kept apart in synthesis
+(436557a, `runs/rtl_freeze.rst`).
 
-The top, `rop_top`, built on that slice (flow at eabfb9d to its detailed
-route, 67a0b35 for the ECO and the final files), is routed to GDS, and its
-full sign-off run in both modes, recorded in `runs/signoff.csv`, ends
-**SIGNOFF FAIL** with 22 checks passed (`runs/top_signoff_second.rst`).
-Routing, DRC, LVS, static IR drop (VDD 1.98% against 2.0%) and clock slew
-(33.1 ps at TT) now pass; they failed only on their pending rows, which are
-removed. What fails is setup by 3.0 ps at SS on 4 endpoints, hold by
-13.8 ps at FF on 107 raster and scan input paths (the flow read 2.3 ps:
-the sign-off picks each corner's reference register for port delays
-alone), and one slew of 326 ps against 320 at SS. Flat across both levels,
-insertion is 527.4 ps (595) but skew 105.8 ps (100) at SS, and flat setup
-misses by 51.8 ps on the merged reset register's path into a slice's clock
-gate. Idle power (6.0%), cell mix, scan flush of all 16 chains and the
-four-state check pass on this build.
+The machine was replaced before the last session, so both levels were
+built again from a clean checkout with `make`:
 
-The ECO was then changed to answer the timing and slew misses (cfd30ad). A
-scratch run of it on the same route ended with setup +0.2 ps at SS, hold
-met at all three corners and no slew over the limit in the flow's own final
-report, and 6 router markers; it has no GDS or sign-off run yet
-(`runs/top_rebuild.rst`).
+- The slice, `rop_slice` (flow unchanged since 34c2e9f): SIGNOFF PASS with
+  27 checks, setup +15.8 ps at SS and hold +6.4 ps at FF, the same
+  recorded figures as before.
+- The top, `rop_top` (flow and RTL at 904e9d4): SIGNOFF PASS with 29
+  checks, setup +1.7 ps at SS, hold +2.7 ps at FF, IR drop VDD 1.98%
+  against its 2.0% share (`runs/top_signoff_third.rst`). Flat across both
+  levels, insertion is 516.6 ps and skew 84.0 ps at SS (limits 595 and
+  100), flat setup +1.7 ps at SS, but flat hold -4.8 ps at FF on three
+  paths. Idle power 6.1%, SLVT 4.01%, hold buffers 3.07%, scan flush of all
+  16 chains and the four-state check pass.
+
 Each figure below names the run and the commit that gave it.
 
 | target | limit | measured | run |
@@ -78,21 +76,22 @@ Each figure below names the run and the commit that gave it.
 | top detailed route, SLVT tree | no violation | 69 after seven passes (56 M5 at slice pins, 12 M2 at flop pins, 1 M3); stopped for memory in the eighth | `make top-final` at b0e8d72, not met |
 | top detailed route, new slice | no violation | 5 after seven passes (M2 at flop pins), 4,367 s on 14 threads | `make top-final` at eabfb9d |
 | top ECO route, every net again | no violation | 12 router markers after seven passes, all leaf clock nets' double spacing; sign-off routing counts 0 | `make top-final` at 67a0b35 |
-| top routing, DRC, LVS at sign-off | pass | 0 rule violations, 0 shorts, 0 opens; 258 deck rules with no marker | `signoff run signoff/rop_top.toml --record` at 67a0b35 |
-| top static IR drop | 2.0% share | VDD 1.981%, VSS 1.937% | same run |
-| top setup and hold at sign-off | 0 | setup -3.0 ps at SS (4 endpoints); hold -13.8 ps at FF (107), -6.6 ps at SS, -6.3 ps at TT | same run, not met |
-| top slew and capacitance | 320 ps | 326.1 ps at SS at one pin; capacitance passes | same run, not met |
-| top clock slew at TT, port registers | 60 ps, 58.8 ps | 33.1 ps; 27.2 ps at SS (958 port registers) | same run |
-| top flat timing, both levels extracted | 0 | setup -51.8 ps at SS (reset register into a slice clock gate); hold -27.2 ps at SS and -29.9 ps at FF | `make check-flat-timing` at 67a0b35, not met |
-| flat insertion, skew, tap spread at SS / FF | 595, 100, 15 ps | 527.4 / 355.5 ps; 105.8 / 83.2 ps; 3.9 / 2.1 ps | `make check-clock` at 67a0b35, skew not met at SS |
-| top idle power | 15% of full load | 6.0% (1.802 of 30.051 mW) | `make check-idle-power` at 67a0b35 |
-| top SLVT share, hold-buffer area | 25%, 10% | 3.40% (1,595 of 46,873 cells), 1.79% | `make check-cell-mix-top` at 67a0b35 |
-| top scan flush | every chain | 16 of 16 chains flush | `make check-scan-flush-top` at 67a0b35 |
-| top ECO of cfd30ad, scratch | 0 | setup +0.2 ps at SS, hold +3.2 ps at FF, no slew over the limit, 6 router markers (flow's final report) | scratch fill and final stages at cfd30ad, no sign-off yet |
+| top sign-off at 67a0b35 | SIGNOFF PASS | FAIL, 22 passed: setup -3.0 ps at SS, hold -13.8 ps at FF, one slew of 326.1 ps; routing, DRC, LVS, IR (VDD 1.981%) passed | `signoff run signoff/rop_top.toml --record` at 67a0b35, superseded |
+| top tree, SRAM clock level taken out | insertion 595 ps, skew 100 ps (flat) | top registers 438.2 to 510.9 ps, skew 72.6 ps at SS; SRAM clock pins 479.9 to 500.6 ps (about 510 before); tap spread 4.6 ps | tree stage at 904e9d4, placement parasitics, estimate |
+| top global route, kept reset registers | no overflow | no overflow; setup WNS -58.5 ps, TNS -4.3 ns at SS; hold +1.8 ps at SS, 0.0 ps at FF (estimated parasitics) | `make top-final` at 904e9d4 |
+| top detailed route and ECO route | no violation | 10 after the route's seven passes (4,798 s); 0 after the ECO's seven passes (395 SLVT swaps, 520 hold buffers) | `make top-final` at 904e9d4 |
+| top setup and hold at sign-off | 0 | setup +1.7 ps at SS; hold +14.7 ps at SS, +7.8 ps at TT, +2.7 ps at FF, both modes | `signoff run signoff/rop_top.toml --record` at 904e9d4 |
+| top slew, capacitance, clocks, routing, DRC, LVS at sign-off | pass | all pass | same run |
+| top static IR drop | 2.0% share | VDD 1.98%, VSS 1.94% | same run |
+| top flat timing, both levels extracted | 0 | setup +1.7 ps at SS (-51.8 ps at 67a0b35), hold +14.7 ps at SS; hold -4.8 ps at FF, TNS -8.9 ps, both modes (three paths) | `make check-flat-timing` at 904e9d4, hold not met |
+| flat insertion, skew, tap spread at SS / FF | 595, 100, 15 ps | 516.6 / 344.2 ps; 84.0 / 66.7 ps; 8.3 / 7.0 ps | `make check-clock` at 904e9d4 (105.8 ps skew at 67a0b35) |
+| top idle power | 15% of full load | 6.1% (1.826 of 30.091 mW) | `make check-idle-power` at 904e9d4 |
+| top SLVT share, hold-buffer area | 25%, 10% | 4.01% (1,884 of 46,948 cells), 3.07% | `make check-cell-mix-top` at 904e9d4 |
+| top scan flush | every chain | 16 of 16 chains flush | `make check-scan-flush-top` at 904e9d4 |
 | top clock slew at TT, tree estimate | 60 ps | 33.3 ps worst of 8,041 register clock pins (placement parasitics) | `scripts/tree_clock_slew.tcl` on the tree at ddd0013, estimate |
 | SLVT share, hold-buffer area | 25%, 10% | slice 0.04% (8 cells) and 3.86% | `make check-cell-mix-slice` on the routed slice at 40fa7b1 |
 | slice IR drop | 0.5% | passes | `signoff run signoff/rop_slice.toml` |
-| full sign-off of both levels | SIGNOFF PASS | slice PASS; top FAIL (22 passed; failed slack, electrical, and routing, IR, DRC, LVS and clocks only on their removed pending rows) | both runs recorded in `runs/signoff.csv`, top at 67a0b35 |
+| full sign-off of both levels | SIGNOFF PASS | slice PASS, 27 checks; top PASS, 29 checks | both runs recorded in `runs/signoff.csv`, slice rebuilt at 904e9d4 on its unchanged flow, top at 904e9d4 |
 
 Figures on the slice's SRAMs rest on their typical-only timing view and are
 estimates; the sign-off runs say so in their notes.
@@ -101,40 +100,32 @@ estimates; the sign-off runs say so in their notes.
 
 Closed: the specification and interface, the review tables
 (`doc/design_review.rst`), the reference model and the Murphi models, the RTL
-of every unit at full size, frozen at 6d70395, the self-checking bench with
-twelve runs, mutants and coverage above their bars at both levels, constraints
-for both modes at both levels, the sixteen scan chains, the slice through
-routing, GDS and a passing sign-off run, and the top through routing, GDS,
-a full sign-off run in both modes (failing on timing and one slew), flat
-timing and the flat clock report with both levels' extracted parasitics,
-idle power, scan flush and cell mix. The top's routing, DRC, LVS, IR drop
-and clock slew pass its sign-off (67a0b35).
+of every unit at full size (frozen at 6d70395, one change since with its
+reason), the self-checking bench with twelve runs, mutants and coverage above
+their bars at both levels, constraints for both modes at both levels, the
+sixteen scan chains, and both levels through routing, GDS and a passing
+full sign-off run in both modes (slice and top at 904e9d4, recorded). Flat
+insertion, skew and tap spread at SS and FF, flat setup, idle power, scan
+flush, cell mix and the four-state check pass on the signed-off build.
 
 Open (each stands in `signoff/pending`, with the figure of the last run
 that measured it):
 
-- The top's timing at sign-off (67a0b35): setup -3.0 ps at SS on 4
-  endpoints in the overlap queue, hold -13.8 ps at FF, -6.6 ps at SS and
-  -6.3 ps at TT on raster and scan inputs. The ECO of cfd30ad plans for 5 ps
-  of setup and for 20 ps of hold on port paths; its scratch run read +0.2 ps
-  and +3.2 ps in the flow's final session, not yet signed off.
-- One slew of 326.1 ps at SS (320) at an RVT inverter driving a
-  configuration bit to all four slices; the ECO of cfd30ad swaps such
-  drivers to SLVT.
-- Flat register skew at SS: 105.8 ps (100), from a slice register at
-  421.6 ps to a spine SRAM's clock pin at 527.4 ps (FF 83.2 ps passes).
-- Flat setup -51.8 ps at SS from the spine's reset register into a slice's
-  clock gate enable, which the top meets by 6.5 ps on the slice's timing
-  view; synthesis merged the four slice reset registers into the spine's.
-  Flat hold -27.2 ps at SS and -29.9 ps at FF on raster and scan inputs.
+- Flat hold at FF: -4.8 ps, TNS -8.9 ps, in both modes, on three paths
+  into late top registers (two raster inputs into
+  `u_raster_in.head_config_q`, one slice 2 configuration output into
+  `cfg_in_data[95]`), which the top's sign-off on the slice's timing view
+  does not see. They need hold buffers in a further ECO.
 - The H-tree routes on M2 to M7: holding the clock nets to M6 and M7 left the
   global route overflowing.
 - The top's own logic is about three times the plan's estimate, so the spine
   is 43.20 um wide and the die 250.56 um square instead of the planned 20 to
   25 um and 230 um.
-- The top's detailed route takes about 75 minutes alone on fourteen threads,
-  and the ECO routes the whole die again (another 75): a route of the top
-  must run alone on this machine.
+- The top's detailed route takes about 80 minutes alone on fourteen
+  threads, and the ECO routes the whole die again (another 65): a route of
+  the top must run alone on this machine.
+- Paths through the SRAMs rest on their typical-only timing view, so their
+  figures are estimates.
 
 ## Tools
 
@@ -159,6 +150,7 @@ floorplan and scan rules with their failing cases, and ends with a
 | `make slice-abstract` | LEF and per-corner Liberty of the routed slice for the top |
 | `make top-detail` | the same placement stages for `rop_top` with the slices as blocks |
 | `make top-final` | the top's H-tree and tree, routing, fill, final files and GDS |
+| `make runs/rop_top.png` | the picture of the routed top from its GDS |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make signoff` | everything above from a clean checkout, both sign-off runs and the own checks (hours) |
 | `make checks`, `make check-cases` | the own checks, and each one failing on its damaged input |
