@@ -23,3 +23,8 @@ name = "clk"
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# The slice outline at 54% utilization from the frozen netlist (98.328 um square).
+[[goal]]
+figure = "die_area_um2"
+max = 9668.4
