@@ -52,6 +52,29 @@ check-cell-mix-case:
 	@$(call expect_failure,cell_mix_slvt,CHECK_DB=$(CASES)/cell_mix_slvt.odb $(CHECK_OPENROAD) scripts/cell_mix.tcl,SLVT [0-9]* of [0-9]* cells .[3-9][0-9]\.)
 	@$(call expect_failure,cell_mix_hold,CHECK_DB=$(CASES)/cell_mix_hold.odb $(CHECK_OPENROAD) scripts/cell_mix.tcl,of [0-9.]* um2 .[1-9][0-9]\.)
 
+# CELL TABLE
+# Cells and area by unit of both levels, from their final netlists. A saved
+# netlist can stand in for either level, with its build named in the captions.
+CELL_TABLE_TOP ?= $(TOP)/final.v
+CELL_TABLE_SLICE ?= $(SLICE)/final.v
+CELL_TABLE_BUILD ?=
+CELL_TABLE_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+  fakeregfile_128x64 fakeregfile_64x64,--lef $(PLATFORM)/lef/$(lef).lef)
+cell_table = $(PYTHON_EXE) scripts/cell_table.py --rtl rtl $(CELL_TABLE_LEFS)
+
+cell-table:
+	$(cell_table) --top $(CELL_TABLE_TOP) --slice $(CELL_TABLE_SLICE) --build "$(CELL_TABLE_BUILD)" \
+	  --output $(CHECKS)/cell_table.rst
+
+# A missing top netlist, and a slice netlist with one flop renamed into a unit that its RTL lacks.
+cell-table-case:
+	mkdir -p $(CASES)
+	sed -f tests/cases/cell_table_stray_cell.sed $(CELL_TABLE_SLICE) > $(CASES)/cell_table_stray_cell.v
+	@$(call expect_failure,cell_table_missing,$(cell_table) --top $(CASES)/no_such_netlist.v --slice $(CELL_TABLE_SLICE),netlist .* is missing)
+	@$(call expect_failure,cell_table_stray,$(cell_table) --top $(CELL_TABLE_TOP) --slice $(CASES)/cell_table_stray_cell.v,named after nothing in the RTL)
+
+.PHONY: cell-table cell-table-case
+
 # SCAN FLUSH
 check-scan-flush-slice:
 	scripts/scan_flush.sh rop_slice
