@@ -102,125 +102,104 @@ if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] >
   lappend touched {*}[hold_insert $plan hold_eco] {*}$marked_nets
   hold_legalize hold_eco
 
+  # NEIGHBOURS
+  # A new buffer beside a cell can take the access point of that cell's
+  # pin, and the router then stops at the pin (DRT-1231) if the pin's old
+  # wire is kept. The nets of every cell within a site's width or so of a
+  # new buffer, in its row and the rows above and below, lose their wires
+  # too.
+  set reach [ord::microns_to_dbu 0.3]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {![string match hold_eco_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach other [dict get $rows $y] {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box xMin] > [$box xMax] + $reach || [$other_box xMax] < [$box xMin] - $reach} {
+          continue
+        }
+        incr neighbours
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched [$net getName]
+          }
+        }
+      }
+    }
+  }
+  puts "Cells beside the new hold buffers: $neighbours"
+
+  set destroyed 0
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $results/5_3_eco_congestion.rpt
-
-  # ALL SIGNAL WIRES
-  # On the route of eabfb9d the ECO's detailed route stopped in its first
-  # pass (DRT-1231) at the scan-enable pin of a flop whose net the ECO had
-  # not touched: the pin's old wire met no access point of the new pin
-  # patterns. That pass had already rerouted the whole die from the guides
-  # (track assignment over every guide, 15,253 violations at 80% of it
-  # against 12,315 in the route stage's first pass), so the old wires saved
-  # nothing. Every signal net now loses its wires and routes again from the
-  # global route's guides, which are kept.
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
+  global_route -end_incremental -congestion_report_file $results/5_3_eco_congestion.rpt
   puts "Signal nets whose wires were taken off for the ECO's route: $destroyed"
+}
 
-  # LEAF CLOCK NETS
-  # The tree builder gave every clock net a non-default rule of double
-  # spacing. On the route of eabfb9d all 5 markers the route stage left, and
-  # all 12 that this ECO's route left, were M2 spacings at a flop's pins on
-  # a leaf clock net (a leaf gate's output to its 4 to 16 registers). Nets
-  # whose every load is a register route by the default rule; the trunk and
-  # the nets to gates, buffers, SRAMs and slices keep theirs.
-  set leaf_nets 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
-      continue
-    }
-    set loads 0
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      incr loads
-      if {[regexp {^(DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$loads > 0 && $registers == $loads} {
-      $net setNonDefaultRule NULL
-      incr leaf_nets
-    }
+# ECO ROUTE
+# Only the nets above are routed again; every other wire stays as the route
+# stage left it. Until 904e9d4 the ECO took the wires off every signal net
+# (46,638) and routed the die again in seven passes (about 65 minutes),
+# because its first incremental route, on the route of eabfb9d, stopped in
+# its first pass at a flop's scan-enable pin that had no access point
+# (DRT-1231) on a net that the ECO had not touched. The route now runs in a
+# session of its own (eco_route.tcl), which also fills and saves the stage:
+# when it stops at such a pin, the pin's net loses its wire here too and the
+# route starts again, at most four times.
+set attempts 4
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  write_db $results/5_3_eco_edits.odb
+  set route_log $results/logs/5_3_eco_route_$attempt.log
+  set failed [catch {exec openroad -no_init -no_splash -threads $threads -exit flow/top/eco_route.tcl >& $route_log}]
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  puts $text
+  if {!$failed && [file exists $results/5_3_fill.odb.done]} {
+    file delete $results/5_3_fill.odb.done
+    break
   }
-  puts "Leaf clock nets routed by the default rule: $leaf_nets"
-
-  # As many passes as the route stage (seven), since this is a whole route
-  # again: on the route of eabfb9d those seven passes left 21,178, 3,401,
-  # 2,650, 171, 7, 5 and 5 violations. The earlier limit of three passes
-  # would have left about 2,600. What is left is for the sign-off's checks.
-  detailed_route -output_drc $results/5_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 6 -verbose 1
-  set drc_count 0
-  set report [open $results/5_3_eco_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr drc_count
-    }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    stage_fail "the ECO's route failed (see $route_log)"
   }
-  close $report
-  puts "Router violations after the ECO: $drc_count, see $results/5_3_eco_drc.rpt"
-
-  utl::teeStringBegin
-  check_antennas
-  set antenna_log [utl::teeStringEnd]
-  if {[regexp {Found ([0-9]+) net violations} $antenna_log -> count] && $count > 0} {
-    puts "Antenna violations after the ECO: $count nets"
+  foreach {-> name} $pins {
+    set name [string map {\\ {}} $name]
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      stage_fail "no cell for the pin $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO route attempt $attempt stopped at $name: the wire of [$net getName] is taken off"
+  }
+  if {$attempt == $attempts} {
+    stage_fail "the ECO's route stopped $attempts times at pins without access points"
   }
 }
-
-# SUPPLY PINS
-# The delay buffers below the slice taps were added after the tree's
-# global_connect and marked do-not-touch, which global_connect skips
-# (ODB-0383), so their supply pins were on no net. They are connected here.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      stage_fail "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-    }
-  }
-}
-
-# FILL
-# As in the fill stage, with fillers of every flavour in use, SLVT now too.
-set fillers {}
-foreach vt [concat $vt_flavours SL] {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-utl::teeStringBegin
-check_placement -verbose
-set placement_log [utl::teeStringEnd]
-if {[regexp {\[ERROR DPL} $placement_log]} {
-  stage_fail "placement is not legal after fill"
-}
-
-report_design_area
-save_checkpoint 5_3_fill
+file delete $results/5_3_eco_edits.odb
+# The route session wrote 5_3_fill.odb; this session saves nothing more.
+exit

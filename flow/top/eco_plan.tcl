@@ -192,7 +192,18 @@ report_corner_slacks
 # a few ps after the plan read -2.3 ps at FF after the ECO's route, and the
 # sign-off run read the port paths a further 11.6 ps lower. Endpoints whose
 # paths meet a chain of this round are counted and left for later.
-set plan [hold_plan 5.0 20.0]
+# At 904e9d4 flat timing failed hold at FF on two port paths and one path
+# from a slice where the top alone passed (runs/top_flat_hold.rst):
+# - ports: flat timing's port delays count from a register nearest the mean
+#   arrival of every register and SRAM clock pin of the flat design, the
+#   slices' too, which at FF arrive earlier than the top's own; its register
+#   was 14.6 ps earlier than the top's. Port paths now get chains up to
+#   35 ps (20 ps and that difference).
+# - slices: the slice's view gives clock-to-output with the slice's late
+#   derate in it, and the top takes its early derate off that, so it read
+#   the path 7.9 ps longer than flat timing. Paths from a slice now get
+#   chains below 15 ps (5 ps and that difference), up to the 20 ps margin.
+set plan [hold_plan 5.0 35.0 15.0]
 
 set channel [open $results/5_3_eco_plan.txt w]
 foreach name $removals {

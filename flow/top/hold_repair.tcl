@@ -34,11 +34,19 @@ set hold_setup_reserve 20.0
 # the sign-off for each corner alone. On the route of eabfb9d that register
 # was 11.6 ps later at FF in the flow's final session than in the sign-off
 # run, whose port paths then failed hold by 13.8 ps where the flow read 2.3.
-proc hold_plan {{limit 0.0} {port_limit ""}} {
+# Paths that start at a slice's output may have a limit of their own too
+# (slice_limit): the slice's timing view gives its clock-to-output arcs with
+# the slice's late derate in them, and the top takes its early derate off
+# that, so the top reads these paths longer than flat timing does (7.9 ps at
+# FF on slice 2's cfg_out_data[11] at 904e9d4). An endpoint with a limit of
+# its own gets chains up to that limit, or up to the margin if it is higher.
+proc hold_plan {{limit 0.0} {port_limit ""} {slice_limit ""}} {
   global hold_delay hold_setup_cost hold_margin hold_setup_reserve
   set search $limit
-  if {$port_limit ne ""} {
-    set search [expr {max($limit, $port_limit)}]
+  foreach other [list $port_limit $slice_limit] {
+    if {$other ne ""} {
+      set search [expr {max($search, $other)}]
+    }
   }
 
   # Paths first, slacks after: a slack query can free the path objects.
@@ -51,10 +59,17 @@ proc hold_plan {{limit 0.0} {port_limit ""}} {
         lappend pins [get_property $point pin]
       }
       set slack [get_property $end slack]
-      if {$port_limit ne "" && $slack >= $limit && [get_ports -quiet [get_full_name [lindex $pins 0]]] eq ""} {
+      set start [lindex $pins 0]
+      set own_limit $limit
+      if {$port_limit ne "" && [get_ports -quiet [get_full_name $start]] ne ""} {
+        set own_limit $port_limit
+      } elseif {$slice_limit ne "" && [get_property [get_cells -quiet -of_objects $start] ref_name] eq "rop_slice"} {
+        set own_limit $slice_limit
+      }
+      if {$slack >= $own_limit} {
         continue
       }
-      lappend records [list $corner [get_full_name [$end pin]] $slack $pins]
+      lappend records [list $corner [get_full_name [$end pin]] $slack $pins [expr {max($hold_margin, $own_limit)}]]
     }
   }
 
@@ -62,8 +77,8 @@ proc hold_plan {{limit 0.0} {port_limit ""}} {
   # corners' counts, and its path is the one of the corner that asks more.
   set needs {}
   foreach record $records {
-    lassign $record corner endpoint slack pins
-    set count [expr {int(ceil(($hold_margin - $slack) / [dict get $hold_delay $corner]))}]
+    lassign $record corner endpoint slack pins margin
+    set count [expr {int(ceil(($margin - $slack) / [dict get $hold_delay $corner]))}]
     if {![dict exists $needs $endpoint] || [lindex [dict get $needs $endpoint] 0] < $count} {
       dict set needs $endpoint [list $count $pins]
     }
@@ -122,8 +137,8 @@ proc hold_plan {{limit 0.0} {port_limit ""}} {
       dict set claimed $other 1
     }
   }
-  puts "Hold repair: [dict size $needs] endpoints below $limit ps (from ports: $search ps), [dict size $plan] pins get buffers,\
-    $limited endpoints limited by setup, $deferred wait for the next round"
+  puts "Hold repair: [dict size $needs] endpoints below $limit ps (from ports: $port_limit ps, from slices: $slice_limit ps),\
+    [dict size $plan] pins get buffers, $limited endpoints limited by setup, $deferred wait for the next round"
   return $plan
 }
 
