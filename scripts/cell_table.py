@@ -438,10 +438,10 @@ def main():
         logic_area = sum(rows[name]["area"] for name in logic)
         totals[level.module] = (level_cells, level_area, logic_cells, logic_area, srams)
 
-        caption = f"{level.module} by unit"
+        caption = f"Cells of {level.module} by unit"
         if arguments.build:
             caption += f" ({arguments.build})"
-        table = [("Unit", "Cells", "Flops", "Shared", "Area um2", "Of the level")]
+        table = [("Unit", "Cells", "Flops", "Shared", "Cell area um2", "Of the level")]
 
         def add(label, row, shared_cells=""):
             table.append((label, f"{row['cells']:,}", f"{row['flops']:,}", shared_cells, f"{row['area']:,.1f}",
@@ -477,7 +477,7 @@ def main():
         fail(f"{arguments.top} holds {top_blocks['rop_slice']} rop_slice instances, not {SLICE_COPIES}")
     if design_srams != PLANNED_SRAMS:
         fail(f"{design_srams} SRAM macros, not {PLANNED_SRAMS}")
-    summary = [("Level", "Planned cells", "RTL logic", "Standard cells", "Area um2", "SRAMs")]
+    summary = [("Level", "Planned cells", "RTL logic", "Standard cells", "Cell area um2", "SRAMs")]
     summary.append(("``rop_slice``, one copy", f"{PLANNED_CELLS['rop_slice']:,}", f"{slice_logic:,}",
                     f"{slice_cells:,}", f"{slice_area:,.1f}", f"{slice_srams['cells']}"))
     summary.append(("``rop_top`` own", f"{PLANNED_CELLS['rop_top']:,}", f"{top_logic:,}",
