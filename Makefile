@@ -139,9 +139,20 @@ slice-picture: runs/rop_slice.png
 
 # CHECKS
 check-floorplan: $(SLICE)/3_4_detail.odb
-	DESIGN=rop_slice RESULTS=$(SLICE) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$< DESIGN=rop_slice RESULTS=$(SLICE) $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan
+# The top's rules need its routed database, and this target does not build it.
+check-floorplan-top:
+	CHECK_DB=$(TOP)/final.odb DESIGN=rop_top $(OPENROAD) scripts/check_floorplan.tcl
+
+# A long M4 run added to one H-tree net of the routed top. CI runs every
+# floorplan_* case on the slice, so this case has another name.
+check-floorplan-top-case:
+	mkdir -p $(CASES)
+	CASE_IN=$(TOP)/final.odb CASE_OUT=$(CASES)/htree_layers.odb $(OPENROAD) tests/cases/htree_layers.tcl > $(CASES)/htree_layers_build.log
+	@$(call expect_failure,htree_layers,CHECK_DB=$(CASES)/htree_layers.odb DESIGN=rop_top $(OPENROAD) scripts/check_floorplan.tcl,htree_layers)
+
+.PHONY: check-floorplan check-floorplan-top check-floorplan-top-case
 
 include flow/top.mk
 include flow/checks.mk

@@ -22,13 +22,32 @@ set clock_tolerance 0.5
 set chain_limit 2000
 set chain_spread 0.02
 
+set htree_layers {M6 M7}
+set htree_net_count 18
+# The nets from the clk port to the root and from each arm gate to its
+# driver are shorter than twice this reach, so they pass on any layer.
+set pin_access 1.5
+
+# RULES BY LEVEL
+# The outline, utilization, SRAM and pin rules are the slice's only. The
+# outline rule keeps the slice's pins on track when the top mirrors it, 54%
+# is the slice's utilization, the SRAM rules describe the slice's eight
+# banks, and the top's ports use all four edges.
+set level_rules [dict create \
+  rop_slice {outline utilization sram_orientation sram_group keepouts pin_sides routing_layers scan_chains scan_enable} \
+  rop_top {keepouts routing_layers htree_layers scan_chains scan_enable}]
+set rules [dict get $level_rules $design]
+
 set passed 0
 set failed 0
 
-# Runs one rule. A rule returns the faults it found; an error inside it is a
-# fault too, so a rule that can't run fails.
+# Runs one rule of the level. A rule returns the faults it found; an error
+# inside it is a fault too, so a rule that can't run fails.
 proc rule {name body} {
-  global passed failed
+  global passed failed rules
+  if {$name ni $rules} {
+    return
+  }
   if {[catch {uplevel 1 $body} faults] == 1} {
     set faults [list "could not run: $faults"]
   }
@@ -49,6 +68,36 @@ proc rule {name body} {
 
 proc microns {value} {
   return [ord::dbu_to_microns $value]
+}
+
+# A routed wire's shapes, each as {bottom top xMin yMin xMax yMax}. A
+# segment gives its one layer twice.
+proc wire_shapes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        set layers [list $layer $layer]
+      }
+      lappend shapes [list {*}$layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  $paths -delete
+  $path -delete
+  $item -delete
+  return $shapes
 }
 
 proc limits_value {file table key} {
@@ -303,8 +352,8 @@ rule routing_layers {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach {layer} [lsort -unique [lmap shape [$wire getShapes] {expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}}]] {
-        if {$layer ne "" && [[$tech findLayer $layer] getRoutingLevel] > $limit} {
+      foreach layer [lsort -unique [lmap shape [wire_shapes $wire] {lindex $shape 1}]] {
+        if {[[$tech findLayer $layer] getRoutingLevel] > $limit} {
           lappend faults "[$net getName] is routed on $layer"
         }
       }
@@ -322,9 +371,115 @@ rule routing_layers {
       }
     }
   }
-  if {[lsort -unique $supply_pin_layers] ne [list $supply_layer]} {
+
+  # The top's grid meets the slice's supply pins on the slice's supply layer
+  # alone. The top's straps on M6 to M9 all run to the die edge and end in
+  # pins there, so this holds for the slice only.
+  if {$design eq "rop_slice" && [lsort -unique $supply_pin_layers] ne [list $supply_layer]} {
     lappend faults "supply pins on [lsort -unique $supply_pin_layers], expected $supply_layer only"
   }
+  set faults
+}
+
+# H-TREE LAYERS
+# The H-tree's own nets, from the clk port to the input of each tap, route
+# on M6 and M7. Wire and vias on other layers pass as pin access only
+# within pin_access of one of the net's own pins.
+rule htree_layers {
+  set faults {}
+  set nets {}
+  foreach inst $cells {
+    if {[regexp {^clkbuf_htree_(root|centre|spine_gate_match|.*_drive|.*_middle|.*_tap)$} [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL"} {
+        lappend faults "[$inst getName]/A is not connected"
+      } else {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {[dict size $nets] != $htree_net_count} {
+    lappend faults "[dict size $nets] H-tree nets, expected $htree_net_count"
+  }
+
+  set reach [ord::microns_to_dbu $pin_access]
+  set lengths [dict create]
+  set stubs 0
+  foreach name [lsort -dictionary [dict keys $nets]] {
+    set net [dict get $nets $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend faults "$name has no wire"
+      continue
+    }
+
+    # Pin boxes grown by the reach
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        lappend boxes {*}[$pin getBoxes]
+      }
+    }
+    set near [lmap box $boxes {list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]}]
+
+    # Length beyond the reach
+    set away [dict create]
+    set vias 0
+    foreach shape [wire_shapes $wire] {
+      lassign $shape bottom top x0 y0 x1 y1
+      set box [lrange $shape 2 5]
+      if {$bottom eq $top} {
+        dict incr lengths $bottom [expr {max($x1 - $x0, $y1 - $y0)}]
+      }
+      if {$bottom in $htree_layers && $top in $htree_layers} {
+        continue
+      }
+      lassign [expr {$x1 - $x0 >= $y1 - $y0 ? {0 2 1 3} : {1 3 0 2}}] start end side_low side_high
+      set low [lindex $box $start]
+      set high [lindex $box $end]
+      set middle [expr {([lindex $box $side_low] + [lindex $box $side_high]) / 2}]
+      set spans {}
+      foreach reach_box $near {
+        set from [expr {max($low, [lindex $reach_box $start])}]
+        set to [expr {min($high, [lindex $reach_box $end])}]
+        if {[lindex $reach_box $side_low] <= $middle && $middle <= [lindex $reach_box $side_high] && $from < $to} {
+          lappend spans [list $from $to]
+        }
+      }
+      set reached $low
+      set beyond 0
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span from to
+        incr beyond [expr {max(0, $from - $reached)}]
+        set reached [expr {max($reached, $to)}]
+      }
+      incr beyond [expr {max(0, $high - $reached)}]
+
+      if {$bottom ne $top} {
+        if {$beyond > 0} {
+          incr vias
+        }
+      } elseif {$beyond > 0} {
+        dict incr away $bottom $beyond
+      } else {
+        incr stubs [expr {$high - $low}]
+      }
+    }
+    if {[dict size $away] > 0 || $vias > 0} {
+      set parts [lmap layer [lsort -dictionary [dict keys $away]] {format "%.2f um on %s" [microns [dict get $away $layer]] $layer}]
+      if {$vias > 0} {
+        lappend parts "$vias vias"
+      }
+      lappend faults "$name has [join $parts {, }] off [join $htree_layers { and }] beyond $pin_access um of its pins"
+    }
+  }
+  set totals [lmap layer [lsort -dictionary [dict keys $lengths]] {format "%s %.1f" $layer [microns [dict get $lengths $layer]]}]
+  puts "  [dict size $nets] nets, um by layer: [join $totals {, }]"
+  puts [format "  wire off %s within %.1f um of pins: %.2f um" [join $htree_layers { and }] $pin_access [microns $stubs]]
   set faults
 }
 
@@ -333,6 +488,17 @@ rule routing_layers {
 # the SI of the next flop, and must end on its own scan output.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Timing repair may size a stitched scan flop up to a twin with the same pins.
+proc is_scan_flop {master} {
+  global scan_flop_cell scan_flop_sizes
+  foreach pattern [concat [list $scan_flop_cell] $scan_flop_sizes] {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc scan_loads {net {seen {}}} {
@@ -348,7 +514,10 @@ proc scan_loads {net {seen {}}} {
     }
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-      lappend found [list block $iterm]
+      # SRAM pins end a search, only a hardened block's scan input goes on
+      if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+        lappend found [list block $iterm]
+      }
     } elseif {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
     } elseif {[is_repeater $inst] && $inst ni $seen} {
@@ -367,7 +536,7 @@ rule scan_chains {
   set faults {}
   set flops {}
   foreach inst $cells {
-    if {[[$inst getMaster] getName] eq $scan_flop_cell} {
+    if {[is_scan_flop [[$inst getMaster] getName]]} {
       dict set flops [$inst getName] 0
     }
   }
@@ -485,12 +654,18 @@ rule scan_enable {
   }
   foreach inst $cells {
     set name [[$inst getMaster] getName]
-    if {($name eq $scan_flop_cell || [string match ICG* $name]) && ![dict exists $reached [$inst getName]]} {
+    if {([is_scan_flop $name] || [string match ICG* $name]) && ![dict exists $reached [$inst getName]]} {
       lappend faults "[$inst getName] takes SE from elsewhere"
     }
   }
   set faults
 }
 
-puts "check_floorplan $database: $passed rules hold, $failed fail"
+# A rule of the level that never ran is a fault as well.
+if {$passed + $failed != [llength $rules]} {
+  puts "FAIL rules: [expr {$passed + $failed}] of [llength $rules] rules for $design ran"
+  incr failed
+}
+
+puts "check_floorplan $database ($design): $passed rules hold, $failed fail"
 exit [expr {$failed > 0}]
