@@ -26,10 +26,34 @@ foreach row [$block getRows] {
   lappend free_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
 }
 
+# M7 STRAPS
+# The H-tree's nets route on M6 and M7. On the route of a57093b the slice 0
+# branch's middle buffer stood under an M7 supply strap, so its net ran
+# 4.5 um north on M5 before it could climb. Tree cells keep clear of the
+# M7 straps' columns, with 0.2 um to spare on each side.
+set strap_columns {}
+set strap_clearance [ord::microns_to_dbu 0.2]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend strap_columns [list [expr {[$box xMin] - $strap_clearance}] [expr {[$box xMax] + $strap_clearance}]]
+      }
+    }
+  }
+}
+set strap_columns [lsort -unique $strap_columns]
+if {[llength $strap_columns] == 0} {
+  stage_fail "no M7 straps found"
+}
+
 # Places a cell, centred as near (x, y) in microns as a free site allows,
 # and fixes it there.
 proc place_tree_cell {inst x y} {
-  global fixed_boxes free_rows
+  global fixed_boxes free_rows strap_columns
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set x [ord::microns_to_dbu $x]
@@ -45,13 +69,20 @@ proc place_tree_cell {inst x y} {
   foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
     lassign [lindex $candidate 1] row_x0 row_y0 row_x1 row_y1 orient site
     set x0 [expr {$row_x0 + round(($x - $width / 2 - $row_x0) / double($site)) * $site}]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16} {
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20 24 -24 28 -28 32 -32 40 -40} {
       set left [expr {$x0 + $step * $site}]
       set right [expr {$left + $width}]
       if {$left < $row_x0 || $right > $row_x1} {
         continue
       }
       set clear 1
+      foreach column $strap_columns {
+        lassign $column cx0 cx1
+        if {$left < $cx1 && $cx0 < $right} {
+          set clear 0
+          break
+        }
+      }
       foreach box $fixed_boxes {
         lassign $box bx0 by0 bx1 by1
         if {$left < $bx1 && $bx0 < $right && $row_y0 < $by1 && $by0 < $row_y0 + $height} {
