@@ -135,9 +135,11 @@ runs/rop_top_placed.png: $(TOP)/3_4_detail.odb flow/top/picture.tcl flow/top/pic
 	DESIGN=rop_top RESULTS=$(TOP) BOXES=$(TOP)/picture_boxes.txt $(OPENROAD) flow/top/picture.tcl > $(TOP)/logs/picture.log
 	$(PYTHON_EXE) flow/top/picture.py $(TOP)/picture_boxes.txt $@
 
-# The routed top from its GDS, routing layers only.
-runs/rop_top.png: $(TOP)/final.gds flow/top/routed_picture.py
-	$(KLAYOUT) -zz -rd gds=$< -rd layer_properties=$(PLATFORM)/KLayout/asap7.lyp -rd out=$@ -r flow/top/routed_picture.py
+# The routed top as boxes: slices, SRAMs, cells by unit and the H-tree's wires.
+runs/rop_top.png: $(TOP)/final.odb flow/top/picture_boxes.tcl flow/top/routed_picture.py
+	@mkdir -p $(@D) $(TOP)/logs
+	DATABASE=$< BOXES=$(TOP)/routed_boxes.txt $(OPENROAD) flow/top/picture_boxes.tcl > $(TOP)/logs/routed_picture.log
+	$(KLAYOUT) -zz -rd boxes=$(TOP)/routed_boxes.txt -rd out=$@ -r flow/top/routed_picture.py
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_6_pins.odb
