@@ -70,5 +70,16 @@ M7         79.2        329.5       330.6
 The global route of ``5ec85fe`` has no overflow either (M6 11.84%, M7
 3.18%), and setup reads -55.9 ps at SS (estimated parasitics).
 
-The route and the rule's result on the build of ``5ec85fe`` follow in the
-top's run record for this build.
+The detailed route of ``5ec85fe`` left 6 violations after seven passes
+(18,512, 2,808, 2,242, 137, 18, 6, 6) in 3,673 s, all M2 spacings at flop
+pins, which the ECO routes again. The ``htree_layers`` rule on that route::
+
+    18 nets, um by layer: M2 4.9, M3 6.1, M4 4.5, M5 1.9, M6 284.1, M7 292.3
+    wire off M6 and M7 within 1.5 um of pins: 17.32 um
+    PASS htree_layers
+    check_floorplan build/rop_top/5_2_route.odb (rop_top): 5 rules hold, 0 fail
+
+The rule allows wire off M6 and M7 only within 1.5 um of a net's own pins,
+so seven short nets (the clock port to the root, the centre to the five
+gates, each gate to its drive buffer) pass on any layer. The rule on the
+final database is in the top's run record for this build.
