@@ -637,6 +637,60 @@ word as a release with a grant credit, and ``chk_done`` returns one a cycle
 in check order. A release pops the list, and the next head starts its own
 check.
 
+Timing bounds
+-------------
+
+The interface specification leaves two timings open that idle power and the
+grant latency under load rest on. We fix them here as built. The reference
+model gives both (``gate_close_edge`` and ``retire_grant_bound``), and the
+testbench checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Timing
+     - Bound
+     - Checked by
+   * - Gates closing after the last grant, nothing else in flight
+     - Edge max(V + 18, T + 16), exactly
+     - ``+test=idle``
+   * - Gates closing after any grant transfer or port valid
+     - Not before edge T + 16 or L + 17
+     - Every run
+   * - Grant of a settled retire that did not collide, with a head check
+       of its slice in its issue cycle
+     - Edge n + 8, or n + 9 when the check releases a quad
+     - ``+test=latency``
+
+V is the first edge at which the last grant is valid at its port, T the edge
+of its transfer, L the last cycle with a valid on a raster or retire port, and
+n the edge of the retire transfer.
+
+Gate closing. On the slice path the port register that offers a grant at
+edge V sends its grant credit back at the same edge, and the slice registers
+the credit at V + 1, so the slice is busy until edge V + 2. On the map path
+the slice's clear reaches its retire FIFO at edge V, and its wake-up, bypass
+and credit registers keep the slice busy until the same edge. The enable
+register then counts 16 idle cycles and closes the gates at V + 18. A grant
+that ``grantK_ready`` holds keeps the grant merge busy until its transfer,
+which gives T + 16 instead. So a grant taken in its first valid cycle closes
+the gates 17 edges after its transfer, and a grant taken later 16 edges after
+it. With nothing else in flight, the arm clocks run for at most 18 cycles
+after the last grant is offered, unless ``grantK_ready`` holds it.
+
+Retire under a head check. A head check that hit the hold buffer and a
+retire issue in one cycle when they use different banks and the slice holds
+two grant credits (``grant_room_two``). The retire then loses nothing, and
+its grant is transferred at edge n + 8 if the check grants nothing. If the
+check releases its quad, both grants reach the slice's grant queue in one
+cycle, the release leaves first, and the retire's grant follows at n + 9. A
+retire that shares its retire edge with another retire of its slice can be
+chosen second and wait one cycle more, so the bound is n + 8 + a + r, where a
+is the number of such retires chosen ahead of it and r is 1 for a releasing
+check. When only one credit is left, the check takes it and the retire waits,
+which happens only while grants back up behind ``grantK_ready``.
+
 Floorplan
 =========
 

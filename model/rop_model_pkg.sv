@@ -6,6 +6,11 @@ package rop_model_pkg;
   localparam int TAG_WINDOW = 4032;
   localparam int NONE = -1;
 
+  // TIMING
+  localparam int GRANT_BOUND = 8;      // edges from a settled, uncontended retire to its grant transfer
+  localparam int IDLE_CYCLES = 16;     // idle cycles before the gates close
+  localparam int CREDIT_TRIP = 2;      // grant credit from the port register into its slice
+
   typedef enum byte {
     FREE,
     ACCEPTED,
@@ -277,6 +282,29 @@ package rop_model_pkg;
         return id;
     end
     return NONE;
+  endfunction
+
+  // TIMING BOUNDS
+  // Edge at which the gates close after the last grant, offered from edge offered and
+  // transferred at edge transferred, when nothing else is in flight and no valid follows.
+  function automatic longint gate_close_edge(longint offered, longint transferred);
+    longint by_credit = offered + IDLE_CYCLES + CREDIT_TRIP;
+    longint by_port = transferred + IDLE_CYCLES;
+    return by_credit > by_port ? by_credit : by_port;
+  endfunction
+
+  // Earliest edge at which the gates can close after a grant transfer and a port valid.
+  function automatic longint gate_close_floor(longint transferred, longint last_valid);
+    longint by_port = transferred + IDLE_CYCLES;
+    longint by_valid = last_valid + IDLE_CYCLES + 1;
+    return by_port > by_valid ? by_port : by_valid;
+  endfunction
+
+  // Latest grant transfer, in edges after the retire, of a settled quad that did not
+  // collide, when retires_ahead retires of its slice share its retire edge and a head
+  // check of its slice may issue with it.
+  function automatic int retire_grant_bound(int retires_ahead, bit check_releases);
+    return GRANT_BOUND + retires_ahead + int'(check_releases);
   endfunction
 
   // Oldest retired quad still waiting, or NONE.

@@ -186,6 +186,12 @@ module rop_tb;
   longint count_retire_idle = 0;           // port cycles without a retire to offer
   int     latency_worst = 0;
 
+  // GATE CLOSING
+  longint last_granted = -1;               // edge of the last grant transfer
+  longint last_valid = -1;                 // last cycle with a raster or retire valid
+  bit     gates_open = 0;                  // every ready output high in the last cycle
+  longint gates_closed = -1;               // edge of the last closing seen
+
   // RESET CONTROL
   longint drop_cycle = -1;
   bit     drop_late = 0;                   // drop after the sample point instead of before it
@@ -577,6 +583,30 @@ module rop_tb;
     end
   endfunction
 
+  // GATE WATCH
+  // A closing shows as every ready output falling at one edge, with no valid in this cycle
+  // or the one before. Ready outputs never fall together for backpressure once the valids
+  // have been low for two cycles, so nothing else is taken for a closing.
+  function automatic void watch_gates(longint at_edge);
+    bit all_ready = raster_ready && retire_ready == 4'hf;
+    bit any_ready = raster_ready || retire_ready != 0;
+    bit any_valid = raster_valid || retire_valid != 0;
+
+    if (gates_open && !any_ready && !any_valid && last_valid < cycle - 1) begin
+      longint floor = gate_close_floor(last_granted, last_valid);
+      gates_closed = cycle;
+      if (cycle < floor)
+        fail($sformatf("gates closed at edge %0d, before edge %0d (grant transfer at %0d, valid in cycle %0d)",
+                       cycle, floor, last_granted, last_valid));
+    end
+    gates_open = all_ready;
+    if (any_valid)
+      last_valid = cycle;
+
+    if ((grant_valid & grant_ready) != 0)
+      last_granted = at_edge;
+  endfunction
+
   // SAMPLE, A QUARTER CYCLE BEFORE THE EDGE
   // The transfers found here take place at the coming edge, numbered cycle + 1.
   function automatic void schedule_retire(int id, longint at_edge);
@@ -596,10 +626,12 @@ module rop_tb;
       if (cycle > 1 && (raster_ready || retire_ready != 0 || grant_valid != 0))
         fail($sformatf("ready %b%04b or grant_valid %04b while rst_n is low", raster_ready, retire_ready,
                        grant_valid));
+      gates_open = 0;
       return;
     end
     if (reset_release_seen >= 0 && ready_seen < 0 && raster_ready)
       ready_seen = cycle;
+    watch_gates(at_edge);
 
     // grants
     for (int port = 0; port < 4; port++) begin
@@ -1290,6 +1322,47 @@ module rop_tb;
       fail($sformatf("%s transferred at edge %0d on wake-up, expected edge %0d", name_of(id), transfer, wake));
   endfunction
 
+  // One grant on an idle unit, taken at once or held, and the gates closing after it. A
+  // fresh map row misses the row cache, so its first retire takes the slice path and the
+  // next retire of that row the map path.
+  task automatic closing_round(int slice, int index, bit fresh_row, int held);
+    int id;
+    int s;
+    int waited = 0;
+    longint expected;
+
+    if (fresh_row)
+      next_row();
+    id = add(140 + slice, quad_in_slice(slice, index), 4'hf, new_tag());
+    s = id & (RING - 1);
+    wait_accepted(id);
+    wait_gated();
+    wait_cycles(5);
+    grant_force[slice] = held > 0 ? 0 : 1;
+    retire(id, (slice + 1) % 4);
+    while (quad_seen[s] < 0 && waited < 100) begin
+      @(tick);
+      waited++;
+    end
+    wait_cycles(held);
+    grant_force[slice] = 1;
+    wait_granted(id, 100);
+
+    gates_closed = -1;
+    waited = 0;
+    while (gates_closed < 0 && waited < 100) begin
+      @(tick);
+      waited++;
+    end
+    expected = gate_close_edge(quad_seen[s], quad_grant[s]);
+    if (gates_closed != expected)
+      fail($sformatf("%s offered from edge %0d, transferred at edge %0d: gates closed at edge %0d, expected %0d",
+                     name_of(id), quad_seen[s], quad_grant[s], gates_closed, expected));
+    $display("grant offered at edge %0d, taken at %0d: gates closed at edge %0d", quad_seen[s], quad_grant[s],
+             gates_closed);
+    grant_force[slice] = -1;
+  endtask
+
   task automatic test_idle();
     traffic_defaults();
     generate_on = 1;
@@ -1302,6 +1375,15 @@ module rop_tb;
     for (int wake = 0; wake < 3; wake++)
       wake_round(200 + wake, wake, 0, wake);
 
+    // closing after the last grant, on both paths, with the grant taken at once or held
+    grant_low_pct = 0;
+    for (int slice = 0; slice < 4; slice++)
+      for (int held = 0; held < 3; held++) begin
+        closing_round(slice, 2 * held, 1, held);
+        closing_round(slice, 2 * held + 1, 0, held);
+      end
+    grant_low_pct = 2;
+
     // gated with traffic left outstanding in every slice
     latency_min = 400;
     latency_max = 600;
@@ -1311,6 +1393,48 @@ module rop_tb;
     wait_cycles(300);
     latency_min = 24;
     latency_max = 200;
+  endtask
+
+  // A queued quad's head check on one bank and a settled quad's retire on another bank of
+  // the same slice, offered delay cycles after the retire before it. Without the owner's
+  // retire the check finds the owner pending and grants nothing. With it, the check
+  // releases the queued quad.
+  task automatic head_check_round(int slice, int delay, bit releasing, output int latency, output int ahead);
+    int owner;
+    int queued;
+    int other;
+    int earlier;
+    int bound;
+
+    owner = add(350 + slice, quad_in_slice(slice, 0), 4'hf, new_tag());
+    queued = add(350 + slice, quad_in_slice(slice, 0), 4'hf, new_tag());
+    next_row();
+    other = add(350 + slice, quad_in_slice(slice, 1), 4'hf, new_tag());
+    wait_accepted(other);
+    wait_cycles(80);
+    retire(queued, (slice + 1) % 4);
+    earlier = queued;
+    if (releasing) begin
+      wait_cycles(40);
+      retire(owner, slice);
+      earlier = owner;
+    end
+    wait_cycles(delay);
+    retire(other, (slice + 2) % 4);
+    wait_granted(other, 100);
+
+    ahead = quad_retire[other & (RING - 1)] == quad_retire[earlier & (RING - 1)];
+    bound = retire_grant_bound(ahead, releasing);
+    latency = latency_of(other);
+    if (latency > bound)
+      fail($sformatf("%s retired %0d edges after %s: grant transferred %0d edges after its retire, bound %0d",
+                     name_of(other), quad_retire[other & (RING - 1)] - quad_retire[earlier & (RING - 1)],
+                     name_of(earlier), latency, bound));
+    if (!releasing) begin
+      wait_cycles(20);
+      retire(owner, slice);
+    end
+    settle();
   endtask
 
   // EIGHT-CYCLE BOUND
@@ -1325,7 +1449,7 @@ module rop_tb;
         id = add(300 + slice, quad_in_slice(slice, port), 4'hf, new_tag());
         wait_accepted(id);
         wait_cycles(80);
-        retire(id, port, 8);
+        retire(id, port, GRANT_BOUND);
         wait_granted(id, 100);
       end
 
@@ -1335,7 +1459,7 @@ module rop_tb;
       id = add(310, quad_in_slice(round % 4, round), 4'(round + 1), new_tag());
       wait_accepted(id);
       wait_cycles(80);
-      retire(id, (round * 3) % 4, 8);
+      retire(id, (round * 3) % 4, GRANT_BOUND);
       wait_granted(id, 100);
     end
 
@@ -1366,7 +1490,7 @@ module rop_tb;
       wait_gated();
       wait_cycles(10);
       wake = cycle + 3;
-      retire(id, 3 - round, 8);
+      retire(id, 3 - round, GRANT_BOUND);
       wait_granted(id, 100);
       expect_wake(id, quad_retire[id & (RING - 1)], wake, 0);
     end
@@ -1376,7 +1500,7 @@ module rop_tb;
       id = add(300 + round, quad_in_slice(round, round), 4'hf, new_tag());
       wait_accepted(id);
       wait_cycles(80);
-      retire(id, round, 8);
+      retire(id, round, GRANT_BOUND);
       wait_granted(id, 100);
     end
 
@@ -1387,6 +1511,22 @@ module rop_tb;
       wait_granted(id, 100);
       $display("retire one cycle after acceptance: grant transferred %0d edges after the retire",
                quad_grant[id & (RING - 1)] - quad_retire[id & (RING - 1)]);
+    end
+
+    // a head check of the same slice in the retire's issue cycle
+    grant_low_pct = 0;
+    for (int releasing = 0; releasing < 2; releasing++) begin
+      string kind = releasing ? "releasing a quad" : "granting nothing";
+      int worst = 0;
+      for (int slice = 0; slice < 4; slice++)
+        for (int delay = 0; delay < 13; delay++) begin
+          int latency;
+          int ahead;
+          head_check_round(slice, delay, releasing, latency, ahead);
+          if (ahead == 0 && latency > worst)
+            worst = latency;
+        end
+      $display("head check %s, retire alone on its edge: grant at most %0d edges after the retire", kind, worst);
     end
     $display("worst grant latency %0d edges", latency_worst);
   endtask
