@@ -560,8 +560,10 @@ in one cycle waits in a one-entry register and leaves two cycles after its
 write instead of one. A park wake-up leaves in the cycle after the hold
 buffer write, which is one cycle after the retire's read.
 
-A slice makes at most one grant a cycle, so at most one of a retire and a
-head check that hit the hold buffer is issued a cycle. Every retire that
+A slice makes at most one grant a cycle. A retire and a head check that hit
+the hold buffer issue in the same cycle only on different banks and with at
+least two grant credits left. With one credit left, the retire waits while
+the check takes it. Every retire that
 reads, including one that will park, takes a grant credit at issue, and so
 does a check that hit. The credit comes back if no grant follows. A clear
 takes none. Head checks that miss the hold buffer use no bank and no credit,
