@@ -40,3 +40,9 @@ top-grt-10,904e9d4,rop_top,global route with hold chains (1611 buffers),-58.5,-4
 top-route-10,904e9d4,rop_top,detailed route (7 passes on 14 threads; 9 M2 spacings and 1 M4 EOL),,,,,10,
 top-eco-plan-10,904e9d4,rop_top,fill-stage plan on extracted parasitics before 395 SLVT swaps and 520 hold buffers,-38.1,-2174,-14.9,,,
 top-final-10,904e9d4,rop_top,final report after the ECO's whole route (FF hold +2.7; TT +7.8),1.7,0,14.7,,0,7087
+top-grt-11,a57093b,rop_top,global route with the H-tree alone on M6-M7 (no overflow),-56.2,-3633,0.0,0,,
+top-route-11,a57093b,rop_top,detailed route (7 passes; one H-tree branch 5.8 um on M5; ECO stopped),,,,,2,
+top-grt-12,5ec85fe,rop_top,global route with the tree cells clear of the M7 straps (no overflow),-55.9,-3339,0.0,0,,
+top-route-12,5ec85fe,rop_top,detailed route (7 passes in 3673 s; H-tree on M6-M7),,,,,6,
+top-eco-plan-12,5ec85fe,rop_top,fill-stage plan before 347 SLVT swaps and 768 hold buffers (ports 35 ps; slices 15 ps),-60.9,-1743,-8.7,,,
+top-final-12,5ec85fe,rop_top,final report after the ECO's route of 5419 nets (FF hold +3.4; TT +10.2),5.3,0,19.1,,0,7090
