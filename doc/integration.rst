@@ -11,14 +11,15 @@ gives grants to the blend unit on its east edge. Clock, reset and scan enter
 on the south edge. The ports and their rules are in the Jyvaskyla-ROP
 interface specification.
 
-Both levels are signed off in both modes on the build at ``904e9d4``
-(``runs/signoff.csv``, ``runs/top_signoff_third.rst``). The project's own
-flat timing still misses hold at FF by 4.8 ps on three paths
-(``runs/top_flat_hold.rst``), and the H-tree did not yet route on the
-layers that the specification gives it. Every figure below names the build
-that gave it. The top is being built again with higher hold margins and the
-H-tree on M6 and M7, and the top's figures will change with that build once
-it signs off.
+Both levels are signed off in both modes, the slice on its flow of
+``34c2e9f`` and the top on the flow of ``5ec85fe``
+(``runs/top_signoff_fourth.rst``, ``runs/signoff.csv``). The H-tree routes
+on M6 and M7. The project's own flat timing still misses hold at FF by
+1.7 ps on one input port path, ``raster_data[109]`` into
+``u_raster_in.head_config_q[3]``. Figures below that name ``904e9d4`` come
+from the build before, with the H-tree on M2 to M7; the clock figures of
+the build of ``5ec85fe`` are an insertion of 502.8 ps and a skew of 88.9 ps
+at SS, and 324.9 ps and 65.4 ps at FF, with the taps within 7.3 ps.
 
 Hand-off views
 ==============
@@ -70,7 +71,12 @@ slice instances.
 The Liberty views are timing models of the routed level, written one corner
 a session from the functional SDC without its port drivers, with the clock
 propagated and the level's extracted parasitics (``flow/abstract.tcl``).
-They therefore carry the level's own clock insertion. The kit has one set
+They therefore carry the level's own clock insertion. The SDC keeps its derates, so
+a view's clock-to-output arcs hold the level's late derate, and a level
+above that applies its early derate reads them about 5% long for hold. The
+top keeps 15 ps of hold on paths from a slice for that, and 35 ps on paths
+from its input ports, whose delays flat timing counts from an earlier
+register (``runs/top_flat_hold.rst``). The kit has one set
 of extraction rules, so one SPEF serves SS, TT and FF. Sign-off reads the
 SDC sources of both modes, not ``final.sdc``.
 
