@@ -11,13 +11,14 @@ gives grants to the blend unit on its east edge. Clock, reset and scan enter
 on the south edge. The ports and their rules are in the Jyvaskyla-ROP
 interface specification.
 
-Both levels are signed off in both modes (``runs/signoff.csv``). The
-slice's figures are from its rebuild from an empty build folder at
-``51570dc``, signed off with the release bars (``runs/release_1_0.rst``).
-The top's are from its build with the flow of ``5ec85fe``
-(``runs/top_signoff_fourth.rst``), where they name no other build; its
-rebuild at ``51570dc``, which is to be release 1.0, was not finished when
-these notes were written.
+The figures here are from the rebuild of ``51570dc`` from an empty build
+folder (``runs/release_1_0.rst``), where they name no other build. On it
+the slice is signed off, with the release bars too. The top's sign-off run
+on it passed every check but one: the clock slew at TT is 61.0 ps at two
+always-on flops against 60 ps (``runs/top_clock_slew.rst``). The top is
+therefore not signed off on this build, and release 1.0 is not made; the
+clock slew ECO that fixes it is in the flow (stage ``5_4_clock``) and was
+running when these notes were written.
 
 Hand-off views
 ==============
@@ -86,7 +87,7 @@ and 100 MHz in scan shift. It gates its own clocks when idle and needs no
 enable from outside. The chip's clock tree should balance the ``clk`` pin
 against the block's insertion.
 
-.. list-table:: Insertion from the ``clk`` pin, both levels extracted (``make check-clock``, build at ``5ec85fe``)
+.. list-table:: Insertion from the ``clk`` pin, both levels extracted (``make check-clock``, rebuild at ``51570dc``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -95,16 +96,16 @@ against the block's insertion.
      - FF
      - Limit
    * - Latest register or SRAM clock pin
-     - 502.8 ps
-     - 324.9 ps
+     - 502.9 ps
+     - 325.0 ps
      - 595 ps
    * - Skew
-     - 88.9 ps
-     - 65.4 ps
+     - 88.7 ps
+     - 65.2 ps
      - 100 ps
    * - Spread of the five H-tree taps
-     - 7.3 ps
-     - 3.1 ps
+     - 7.1 ps
+     - 3.0 ps
      - 15 ps
 
 The check reads 22,902 registers and 74 SRAM clock pins of both levels
@@ -140,8 +141,8 @@ files.
 
 The global route gives the H-tree's 18 nets alone the clock layers M6 and
 M7, and the tree cells stand clear of the M7 straps
-(``runs/top_htree_layers.rst``). On the routed top of ``5ec85fe`` they run 285.5 um on
-M6 and 292.3 um on M7, with 16.5 um on other layers only within
+(``runs/top_htree_layers.rst``). On the routed top of the rebuild they run 286.1 um on
+M6 and 292.6 um on M7, with 15.8 um on other layers only within
 1.5 um of the cells' pins (``make check-floorplan-top``, rule
 ``htree_layers``).
 
@@ -184,7 +185,7 @@ While the gates are closed, every ready output and every ``grantK_valid``
 is low (the interface specification, Clock gating and wake-up). Only the
 trunk, the spine branch up to its gate and the always-on group run while
 the unit idles. The standard cells then take 6.1% of their full-load power
-(1.819 of 30.061 mW, ``make check-idle-power`` at ``5ec85fe``), against 15%
+(1.820 of 30.063 mW, ``make check-idle-power`` on the rebuild), against 15%
 allowed.
 
 Reset
@@ -248,8 +249,8 @@ mean (``map_set_tag[0]`` at ``904e9d4``). Each outside delay is what the
 chip may use, and the block uses the rest of the 1.176 ns less 35 ps of
 setup uncertainty. Minimum delays are 0. In the analysis every input is
 driven by ``BUFx4_ASAP7_75t_R`` and every output drives 8 fF. The top's
-sign-off checks each budget in both modes (setup +5.3 ps at SS, hold +3.4 ps
-at FF, build at ``5ec85fe``).
+sign-off checks each budget in both modes (setup +4.9 ps at SS, hold +3.3 ps
+at FF, rebuild at ``51570dc``).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -368,14 +369,14 @@ the tap spread (15 ps). The slice signs off against this budget alone
 Flat timing checks the budget's assumptions. ``make check-flat-timing``
 (``scripts/flat_timing.tcl``) links the top's netlist to four copies of the
 slice's, reads both levels' extracted parasitics and times every path across
-a slice boundary in its own place, in both modes at SS and FF. On the build
-of ``5ec85fe`` setup passes (+5.3 ps at SS) and hold at SS (+19.1 ps), and
-hold at FF misses by 1.7 ps on ``raster_data[109]`` into
+a slice boundary in its own place, in both modes at SS and FF. On the
+rebuild of ``51570dc`` it passes everywhere: setup +4.9 ps and hold
++18.3 ps at SS, hold +3.3 ps at FF, in both modes, the same as the top's
+own sign-off on the slice's views. On the build of ``5ec85fe`` hold at FF
+had missed by 1.7 ps on ``raster_data[109]`` into
 ``u_raster_in.head_config_q[3]``, whose chain the ECO had put on another
-input bit's branch. The ECO of ``9f3115a`` gives those branches chains of
-their own, and on its database flat timing passes where it was run (func
-at SS and FF, scan at FF): setup +4.9 ps and hold +18.3 ps at SS, hold
-+3.3 ps at FF. That database kept 4 router markers and was not signed off.
+input bit's branch; the ECO of ``9f3115a`` gives those branches chains of
+their own (``runs/release_1_0.rst``).
 
 Flat timing reads port paths and paths from a slice worse than the top's
 own sign-off (``runs/top_flat_hold.rst``). Its port delays count from a
@@ -410,7 +411,7 @@ holds every clock gate open. The block is timed in both modes.
        buffer at ``scan_out``
      - 1,001 to 1,006, 8,043 in all
 
-All sixteen chains flush (``make check-scan-flush-top`` at ``5ec85fe``).
+All sixteen chains flush (``make check-scan-flush-top`` on the rebuild).
 The two flops of the reset synchronizer are the only flops on no chain.
 
 Power
@@ -450,7 +451,7 @@ levels because their drops add. Drop outside the block, up to the pads, is
 not part of this budget. Each SRAM counts 1.5 mW, as the specification
 sets.
 
-.. list-table:: IR drop (sign-off runs; slice at ``51570dc``, top at ``5ec85fe``)
+.. list-table:: IR drop (sign-off runs on the rebuild of ``51570dc``)
    :header-rows: 1
    :widths: 30 20 50
 

@@ -99,20 +99,87 @@ global route       1,823 s   with hold repair: setup -55.9 ps (TNS
 detailed route     9,270 s   18,512, 2,808, 2,242, 137, 18, 6 and 6
                              violations in seven passes, fourteen threads,
                              as at ``5ec85fe`` (3,673 s there)
-ECO                running   first pass of its route: 17,366 violations,
-                             as at ``9f3115a``; not finished when this
-                             record was written
+ECO                9,956 s   hold plan and chains, then its route in
+                             eight passes: 17,366, 6,424, 6,147, 112, 8,
+                             4, 4 and 0 violations, fourteen threads
+final, GDS         308 s
+timing views       231 s     SS, TT and FF, one corner a session
 =================  ========  ================================================
 
 The figures after global route are those of the top's build at
 ``5ec85fe`` to the tenth of a picosecond, and the route's violations pass
 by pass, so the stages repeat at their pinned thread counts on this
 machine. Global route took 1.8 times and detailed route 2.5 times as long
-as on the machine of that build. The ECO, the final stage, the top's
-views, its sign-off run, the release run and the own checks of the top
-had not run when this record was written, so release 1.0 is not made and
-not tagged. Whether the ECO's eleven passes clear its last markers is not
-known yet.
+as on the machine of that build. The ECO's first seven passes repeated
+those of ``9f3115a``; its eighth, a stubborn-tiles pass that the eleven
+passes of ``bd25183`` allow, took 11 minutes and cleared the last four M2
+spacings::
+
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    Router violations after the ECO: 0, see build/rop_top/5_3_eco_drc.rpt
+
+The session of the previous record ended during the ECO's first pass. The
+next session started ``make -j 2 signoff SIGNOFF_FLAGS=--record`` again on
+the same checkout and build folder: the stages whose signatures were
+unchanged were not run again, and the ECO stage ran from its start.
+
+Sign-off of the rebuild
+-----------------------
+
+Inside that ``make``, the slice's run was repeated (``signoff run
+signoff/rop_slice.toml -j 10 --record``: SIGNOFF PASS, 28 checks, 1,061 s,
+the same figures), and its release run was repeated beside the top's ECO
+on the one core that the route left free (``signoff run
+signoff/rop_slice.toml -j 1 --release``: SIGNOFF PASS, 29 checks, the
+record's 20 figures among them).
+
+The top's run, ``signoff run signoff/rop_top.toml -j 10 --record``, failed
+one check of 29::
+
+    FAIL  clocks       8 of 10 items passed, 1749 s
+            fail slew/func/TT: 61.028 ps (at most 60), u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK; 2 of 8045 pins over
+            fail slew/scan/TT: 61.028 ps (at most 60), u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK; 2 of 8045 pins over
+    PASS  drc          3 of 3 items passed, 2754 s
+    SIGNOFF FAIL rop_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its other figures: setup +4.9 ps at SS, hold +18.3 ps at SS and +3.3 ps
+at FF in both modes, 46,981 placed cells (7,091.3 um2), 0 router and 0 DRC
+violations, static IR drop VDD 1.98% and VSS 1.94% at ``u_slice3``, 249.95
+mW at TT (237.8 mW of it in the SRAMs' typical-only view, an estimate),
+bench 15 of 15, mutants 27 of 30 with control 20 of 20 (survivors 16, 19
+and 29 keep their written reasons), lines 99.85% and branches 99.51%. The
+run wrote its figures to ``runs/signoff.csv``. The cause of the miss and
+its fix are in ``runs/top_clock_slew.rst``.
+
+The own checks on the same build (``make signoff-checks``, beside the
+sign-off runs)::
+
+    PASS cell_mix: SLVT 1836 of 46981 cells (3.91%, limit 25%), hold buffers 220.3 of 7091.3 um2 (3.11%, limit under 10%)
+    PASS scan_flush rop_top: 16 chains of 1853 1852 1853 1852 1853 1852 1853 1852 1006 1001 1006 1006 1006 1006 1006 1006 flops in build/rop_top/final.odb, each pattern out after its length
+    PASS clock_report ss: insertion 502.9 ps (limit 595), skew 88.7 ps (limit 100), tap spread 7.1 ps (limit 15)
+    PASS clock_report ff: insertion 325.0 ps (limit 595), skew 65.2 ps (limit 100), tap spread 3.0 ps (limit 15)
+    PASS flat_timing func ss: setup WNS 4.9 ps TNS 0.0 ps, hold WNS 18.3 ps TNS 0.0 ps
+    PASS flat_timing func ff: setup WNS 223.2 ps TNS 0.0 ps, hold WNS 3.3 ps TNS 0.0 ps
+    PASS flat_timing scan ss: setup WNS 5281.7 ps TNS 0.0 ps, hold WNS 18.3 ps TNS 0.0 ps
+    PASS flat_timing scan ff: setup WNS 5603.0 ps TNS 0.0 ps, hold WNS 3.3 ps TNS 0.0 ps
+    PASS idle_power rop_top: idle 1.820 mW (5906.3 to 6376.7 ns) is 6.1% of workload 30.063 mW (941.2 to 5645.2 ns), limit 15%
+    PASS cell_table: 127,073 standard cells as built (46,981 in the top, 4 x 20,023 in the slices) against 94,000 planned, every cell classified
+
+with the slice's (cell mix, scan flush, four-state reset) as listed above,
+and every floorplan rule of both levels passing; at the top the H-tree's
+18 nets run 286.1 um on M6 and 292.6 um on M7, and 15.81 um on other
+layers within 1.5 um of pins (``htree_layers``). The picture
+``runs/rop_top.png`` and the plan's cell tables (``make plan-cell-table``)
+are from this build.
+
+Flat hold at FF, the item that stopped the release of ``5ec85fe``, is met
+on this build in both modes (+3.3 ps), with the top's own sign-off on the
+slice's views at the same figure.
+
+Release 1.0 is not made on this build: the top is not signed off. The
+clock slew ECO (``5_4_clock``) was added to the flow and started on this
+build; its result is recorded in ``runs/top_clock_slew.rst``.
 
 What changed since the fourth build
 -----------------------------------

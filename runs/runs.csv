@@ -51,3 +51,6 @@ top-drc-repair-13,da09fb5,rop_top,repair of the 4 ECO markers on the filled data
 slice-release-14,51570dc,rop_slice,sign-off of a rebuild from an empty build folder (--record 28 checks; --release 29 checks),15.8,0,6.4,0,0,3184
 top-grt-14,51570dc,rop_top,global route of the rebuild from an empty build folder (as top-grt-12; 1823 s),-55.9,-3339,0.0,0,,
 top-route-14,51570dc,rop_top,detailed route of the rebuild from an empty build folder (as top-route-12; 9270 s on 14 threads),,,,,6,
+top-eco-14,51570dc,rop_top,fill stage of the rebuild (hold ECO as top-eco-13; 8 route passes to 0 violations; 9956 s),5.1,0,-8.7,,0,
+top-signoff-14,51570dc,rop_top,sign-off of the rebuild (--record; 28 passed; clocks failed: slew 61.0 ps at TT on 2 pins),4.9,0,3.3,,0,7091
+top-flat-14,51570dc,both,flat timing of the rebuild (make check-flat-timing; func and scan at SS and FF pass),4.9,0,3.3,,,
