@@ -76,27 +76,26 @@ $(eval $(call top_stage,4_1_tree,flow/top/clock_tree.tcl,$(TOP)/3_4_detail.odb,f
 $(eval $(call top_stage,4_1_cts,flow/top/tree_repair.tcl,$(TOP)/4_1_tree.odb,flow/top/clock_procs.tcl))
 $(eval $(call top_stage,5_1_grt,flow/top/global_route.tcl,$(TOP)/4_1_cts.odb,flow/top/hold_repair.tcl flow/top/clock_procs.tcl $(TOP_FF_VIEW)))
 $(eval $(call top_stage,5_2_route,flow/top/detail_route.tcl,$(TOP)/5_1_grt.odb,))
-$(eval $(call top_stage,5_3_fill,flow/top/eco_fill.tcl,$(TOP)/5_2_route.odb,flow/top/eco_plan.tcl flow/top/eco_route.tcl flow/top/hold_repair.tcl flow/top/hold_branches.tcl $(TOP_FF_VIEW)))
-$(eval $(call top_stage,5_4_clock,flow/top/clock_slew.tcl,$(TOP)/5_3_fill.odb,flow/top/clock_slew_plan.tcl $(SLICE)/rop_slice_TT.lib $(TOP_FF_VIEW)))
+$(eval $(call top_stage,5_3_fill,flow/top/eco_fill.tcl,$(TOP)/5_2_route.odb,flow/top/eco_plan.tcl flow/top/clock_slew_plan.tcl flow/top/eco_route.tcl flow/top/hold_repair.tcl flow/top/hold_branches.tcl $(SLICE)/rop_slice_TT.lib $(TOP_FF_VIEW)))
 
 # The stages that load the fast corner need the slice's fast view, and the
 # final files every corner's; the placement stages read the slow view alone.
 $(TOP)/sig/4_1_tree $(TOP)/sig/5_1_grt $(TOP)/sig/5_3_fill: | $(TOP_FF_VIEW)
-$(TOP)/sig/5_4_clock: | $(SLICE)/rop_slice_TT.lib $(TOP_FF_VIEW)
+$(TOP)/sig/5_3_fill: | $(SLICE)/rop_slice_TT.lib
 $(TOP)/sig/final: | $(SLICE)/rop_slice_TT.lib $(TOP_FF_VIEW)
 
-# The top's detailed route and the ECO routes run alone on fourteen threads.
-$(TOP)/5_2_route.odb $(TOP)/5_3_fill.odb $(TOP)/5_4_clock.odb: private THREADS := 14
+# The top's detailed route and the fill stage's ECO route run alone on
+# fourteen threads.
+$(TOP)/5_2_route.odb $(TOP)/5_3_fill.odb: private THREADS := 14
 $(TOP)/4_1_tree.odb $(TOP)/4_1_cts.odb $(TOP)/5_1_grt.odb $(TOP)/5_2_route.odb: private TOP_EXTRA_LIBS := $(TOP_CLOCK_LIBS)
-$(TOP)/5_3_fill.odb $(TOP)/5_4_clock.odb $(TOP)/final.odb: private TOP_EXTRA_LIBS := $(TOP_SLVT_LIBS)
+$(TOP)/5_3_fill.odb $(TOP)/final.odb: private TOP_EXTRA_LIBS := $(TOP_SLVT_LIBS)
 
 # FINAL FILES
-# The top's final stage reads the clock slew ECO's database (flow/top/final.tcl).
-$(TOP)/sig/final: FORCE | $(TOP)/5_4_clock.odb
-	@$(call signature,flow/top/final.tcl flow/final.tcl $(TOP)/5_4_clock.odb flow/common.tcl $(TOP_SDC))
+$(TOP)/sig/final: FORCE | $(TOP)/5_3_fill.odb
+	@$(call signature,flow/final.tcl $(TOP)/5_3_fill.odb flow/common.tcl $(TOP_SDC))
 
 $(TOP)/final.odb: $(TOP)/sig/final | kit
-	@$(call run,final,$(TOP_RUN) $(OPENROAD) flow/top/final.tcl)
+	@$(call run,final,$(TOP_RUN) $(OPENROAD) flow/final.tcl)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc: $(TOP)/final.odb
 

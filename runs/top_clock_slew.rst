@@ -83,8 +83,55 @@ Run
 ---
 
 The stage's first run started on the rebuild's filled database at 16:22
-(fourteen threads). The router's first pass, in which it checks every
-tile again, read 11,779 violations after 40 minutes, as the hold ECO's
-first pass read 17,366: most are on wires that the pass itself lays
-again, and the later passes clear them. The rest of this run was not
-finished when this record was written.
+(fourteen threads). Its route did not converge::
+
+    [INFO DRT-0199]   Number of violations = 11779.     (first pass, 40 minutes)
+    [INFO DRT-0199]   Number of violations = 11736.     (second pass, 37 minutes)
+
+The hold ECO's route, from the unfilled route stage's database, fell from
+17,366 to 6,424 in its second pass. These counts repeat those of the
+repair stage of ``da09fb5`` on the same kind of database (11,675 and
+11,644 markers in its first two passes, then DRT-1231 in its third), so
+the cause lies in routing again on the filled database, not in the few
+nets that this stage changed. It is not in the fillers themselves: the
+stage takes them all out first (``remove_fillers`` leaves none of the
+319,435). The run was stopped in its third pass, and the stage was taken
+out of the flow again, so that ``make`` builds the database that was
+signed off above; its scripts are in ``de51d61``.
+
+A diagnostic run of the same edits with one router pass and its marker
+report (``detailed_route -droute_end_iter 1 -output_drc``) was started to
+read what the markers are. What it shows is in the README's open list if
+it finished in this session.
+
+Second attempt: ahead of the hold ECO's route
+---------------------------------------------
+
+The edit now belongs to the fill stage, ahead of the hold ECO's route,
+which converged from the unfilled route. ``flow/top/eco_fill.tcl`` starts
+``flow/top/clock_slew_plan.tcl`` after its hold plan; that session reads
+the route stage's database at TT on the parasitics that ``eco_plan.tcl``
+extracted from it, and lists every register clock pin above 57 ps. The
+stage puts one ``BUFx4f_ASAP7_75t_SL`` at the centre of each listed net's
+pins, legalizes it after the hold buffers, and routes its nets, and those
+of the cells beside it, with the hold ECO's nets.
+
+On the route of the rebuild the two pins read 58.5 ps before the ECO,
+and 61.0 ps after it: the hold ECO routed their net again beside its new
+buffers. The stage was run on a scratch copy of the route stage's
+database up to the start of its route::
+
+    Clock pin u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK on clknet_1_0_0_clknet_htree_always_on_regs: 58.5 ps at TT
+    Clock pin u_clock_ctrl.slice_rst_q[2]$_DFF_P_/CLK on clknet_1_0_0_clknet_htree_always_on_regs: 58.5 ps at TT
+    Clock slew plan: 1 nets with pins above 57.0 ps at TT, of 8054 register clock pins
+    Swapped 347 cells to SLVT
+    Hold repair: 784 buffers inserted
+    Clock slew ECO: clock_eco_0 at (58.876, 107.729) on clknet_1_0_0_clknet_htree_always_on_regs drives 2 pins
+    Signal nets whose wires were taken off for the ECO's route: 5447
+
+The hold plan is the rebuild's to the buffer (784), and six more nets lose
+their wires (5,447 against 5,441). Its route, the final stage and both
+sign-off runs on it were not run in this session: the fill stage takes
+about 2 h 45 min on this machine, and the sign-off runs another hour. The
+next ``make -j 2 signoff`` runs the fill stage again from the route
+stage's database and everything after it.

@@ -1,20 +1,20 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_design $results/5_3_fill.odb $::env(SDC) {tt}
+load_design $results/5_2_route.odb $::env(SDC) {tt}
 
 # CLOCK SLEW PLAN
-# The specification's clock slew at registers' clock pins (60 ps) is read at
-# the typical corner. On the rebuild at 51570dc the ECO's route left two
-# always-on flops at the far end of one 6-sink leaf net at 61.0 ps (sign-off
-# 'clocks', slew/func/TT). Read on extracted parasitics, in a session of its
-# own, since extraction drops the router's patch wires from the database:
-# every register clock pin above the target gets, with the others of its
-# net above the target, a buffer of its own beside them.
+# Started by eco_fill.tcl after eco_plan.tcl, on the route stage's database
+# and the parasitics that eco_plan.tcl extracted from it. The
+# specification's clock slew at registers' clock pins (60 ps) is read at
+# the typical corner. On the rebuild at 51570dc the ECO's route took two
+# always-on flops at the far end of one leaf net to 61.0 ps (sign-off
+# 'clocks', slew/func/TT), and an ECO of its own on the filled database did
+# not converge (runs/top_clock_slew.rst). So every register clock pin above
+# the target here, 3 ps under the limit for the ECO's re-routing, is listed
+# with its net, and the ECO gives each net's listed pins a buffer of their
+# own ahead of its route.
 set target 57.0
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_4_clock_plan.spef
-read_spef -corner tt $results/5_4_clock_plan.spef
+read_spef -corner tt $results/5_3_eco.spef
 
 set over {}
 set measured 0
@@ -30,10 +30,9 @@ foreach pin [all_registers -clock_pins] {
 if {$measured == 0} {
   stage_fail "no register clock pin was read"
 }
-set channel [open $results/5_4_clock_plan.txt w]
+set channel [open $results/5_3_clock_plan.txt w]
 dict for {net pins} $over {
   puts $channel [list buffer $net $pins]
 }
 close $channel
-file delete $results/5_4_clock_plan.spef
 puts "Clock slew plan: [dict size $over] nets with pins above $target ps at TT, of $measured register clock pins"

@@ -27,6 +27,27 @@ foreach line [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# CLOCK SLEW
+# Register clock pins above 57 ps at TT, planned in a session of its own
+# (clock_slew_plan.tcl, on the parasitics extracted above), get a clock
+# buffer of the tree's flavour beside them, one a net, ahead of the route.
+set clock_buffer BUFx4f_ASAP7_75t_SL
+file delete -force $results/5_3_clock_plan.txt
+exec openroad -no_init -no_splash -threads $threads -exit flow/top/clock_slew_plan.tcl >@ stdout 2>@ stderr
+if {![file exists $results/5_3_clock_plan.txt]} {
+  stage_fail "the clock slew was not planned"
+}
+set clock_plan {}
+set channel [open $results/5_3_clock_plan.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  switch -- [lindex $line 0] {
+    buffer { dict set clock_plan [lindex $line 1] [lindex $line 2] }
+    "" {}
+    default { stage_fail "unknown clock slew plan line: $line" }
+  }
+}
+close $channel
+
 # SLVT SWAPS
 # Same footprints and pins, so no wire changes.
 if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
@@ -84,8 +105,8 @@ puts "Nets in the route's markers, to be routed again: [llength $marked_nets]"
 
 # EDITS
 # Every net that loses or gains a pin loses its wires, and is routed again.
-if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] > 0} {
-  unset_dont_use [list $hold_cell]
+if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] > 0 || [dict size $clock_plan] > 0} {
+  unset_dont_use [list $hold_cell $clock_buffer]
   global_route -start_incremental
   set touched {}
   foreach name $removals {
@@ -101,6 +122,28 @@ if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] >
   puts "Removed [llength $removals] hold buffers"
   lappend touched {*}[hold_insert $plan hold_eco] {*}$marked_nets
   hold_legalize hold_eco
+
+  # Each clock slew buffer goes to the centre of its pins.
+  set index 0
+  dict for {net pins} $clock_plan {
+    set xs 0
+    set ys 0
+    foreach name $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+      incr xs $x
+      incr ys $y
+    }
+    set x [ord::dbu_to_microns [expr {$xs / [llength $pins]}]]
+    set y [ord::dbu_to_microns [expr {$ys / [llength $pins]}]]
+    insert_buffer -buffer_cell $clock_buffer -net $net -load_pins [get_pins $pins] \
+      -location [list $x $y] -buffer_name clock_eco_$index -net_name clock_eco_net_$index
+    puts "Clock slew ECO: clock_eco_$index at ($x, $y) on $net drives [llength $pins] pins: $pins"
+    lappend touched $net clock_eco_net_$index
+    incr index
+  }
+  if {$index > 0} {
+    hold_legalize clock_eco
+  }
 
   # NEIGHBOURS
   # A new buffer beside a cell can take the access point of that cell's
@@ -118,7 +161,7 @@ if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] >
   }
   set neighbours 0
   foreach inst [$block getInsts] {
-    if {![string match hold_eco_* [$inst getName]]} {
+    if {![string match hold_eco_* [$inst getName]] && ![string match clock_eco_* [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]
