@@ -16,9 +16,7 @@ folder (``runs/release_1_0.rst``), where they name no other build. On it
 the slice is signed off, with the release bars too. The top's sign-off run
 on it passed every check but one: the clock slew at TT is 61.0 ps at two
 always-on flops against 60 ps (``runs/top_clock_slew.rst``). The top is
-therefore not signed off on this build, and release 1.0 is not made; the
-clock slew ECO that fixes it is in the flow (stage ``5_4_clock``) and was
-running when these notes were written.
+therefore not signed off on this build, and release 1.0 is not made.
 
 Hand-off views
 ==============

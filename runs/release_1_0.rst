@@ -177,9 +177,10 @@ Flat hold at FF, the item that stopped the release of ``5ec85fe``, is met
 on this build in both modes (+3.3 ps), with the top's own sign-off on the
 slice's views at the same figure.
 
-Release 1.0 is not made on this build: the top is not signed off. The
-clock slew ECO (``5_4_clock``) was added to the flow and started on this
-build; its result is recorded in ``runs/top_clock_slew.rst``.
+Release 1.0 is not made on this build: the top is not signed off, so the
+top's release run was not started and nothing is tagged. A clock slew ECO
+stage on the filled database (``de51d61``) did not converge in its route
+and was taken out of the flow again (``runs/top_clock_slew.rst``).
 
 What changed since the fourth build
 -----------------------------------

@@ -23,9 +23,7 @@ SIGNOFF PASS with 28 checks, and SIGNOFF PASS with 29 checks under the
 release bars. The top's sign-off run on it passed 28 checks and failed
 one, the clock slew at TT (61.0 ps at two always-on flops, limit 60 ps),
 so the top is **not signed off** on this build and release 1.0 is not
-made. The fix, a scripted ECO stage that gives those flops a clock buffer
-of their own (`runs/top_clock_slew.rst`), is in the flow and its first run
-was routing when this was written. The RTL was frozen at 6d70395, with one
+made (see Open). The RTL was frozen at 6d70395, with one
 change since (436557a, `runs/rtl_freeze.rst`).
 
 | target | limit | measured on the rebuild at 51570dc | run |
@@ -71,14 +69,20 @@ Open:
 
 - Release 1.0: the top fails the specification's clock slew at TT on the
   rebuild (61.0 ps against 60 ps at two always-on flops at the far end of
-  one leaf net, whose wire the hold ECO routed again). The stage
-  `5_4_clock` (`flow/top/clock_slew.tcl`) buffers every register clock
-  pin above 57 ps at TT on extracted parasitics and routes the changed
-  nets again; its first run was routing when this was written, so its
-  result, the top's sign-off on it and the release runs are open, and
-  there is no `v1.0` tag. Everything else on the rebuild passed, the
-  flat hold at FF included (+3.3 ps), with the ECO's route clean after
-  eight passes (`runs/release_1_0.rst`).
+  one leaf net, whose wire the hold ECO routed again). A scripted ECO
+  stage that buffers those pins (de51d61) did not converge when routing
+  again on the filled database (11,779 and 11,736 violations in its first
+  two passes, as the repair of da09fb5) and was taken out of the flow
+  again (`runs/top_clock_slew.rst`). The same edit now runs in the fill
+  stage ahead of the hold ECO's route (`flow/top/eco_fill.tcl`,
+  `flow/top/clock_slew_plan.tcl`); it was run up to that route on a
+  scratch copy (58.5 ps on the two pins before the ECO, one buffer
+  placed), and the fill stage, the final stage and the sign-off runs on it
+  are still to run (about 3 h 45 min on this machine). So the top is not
+  signed off on the rebuild, the top's release run has not run, and there
+  is no `v1.0` tag. Everything else on the rebuild
+  passed, the flat hold at FF included (+3.3 ps), with the hold ECO's
+  route clean after eight passes (`runs/release_1_0.rst`).
 - The ECO's route is not faster when it keeps the untouched wires: the
   router's first pass routes every tile again. A repair of the last route
   markers on the filled database stopped at a pin without access point and
@@ -111,7 +115,7 @@ floorplan and scan rules with their failing cases, and ends with a
 | `make slice-final` | the slice's tree, global and detailed route, fill, final files and GDS |
 | `make slice-abstract` | LEF and per-corner Liberty of the routed slice for the top |
 | `make top-detail` | the same placement stages for `rop_top` with the slices as blocks |
-| `make top-final` | the top's H-tree and tree, routing, hold ECO, fill, clock slew ECO, final files and GDS |
+| `make top-final` | the top's H-tree and tree, routing, hold and clock slew ECO, fill, final files and GDS |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make -j 2 signoff` | everything above from a clean checkout, both sign-off runs (the slice's beside the top's flow) and the own checks (hours); `SIGNOFF_FLAGS=--record` writes the record |
 | `make release` | the release bars of both levels on that build and record |
