@@ -99,10 +99,25 @@ stage takes them all out first (``remove_fillers`` leaves none of the
 out of the flow again, so that ``make`` builds the database that was
 signed off above; its scripts are in ``de51d61``.
 
-A diagnostic run of the same edits with one router pass and its marker
-report (``detailed_route -droute_end_iter 1 -output_drc``) was started to
-read what the markers are. What it shows is in the README's open list if
-it finished in this session.
+A diagnostic run of the same edits with its marker report
+(``detailed_route -droute_end_iter 1 -output_drc``, which ran two passes:
+11,779 and 11,736 again) shows what the markers are. The report holds
+10,002 of them: 10,000 metal spacings, 8,082 on M1 and 1,916 on M2, and
+two cut spacings. 7,300 are between a signal net's shape and a cell, most
+of them scan flops (``u_retire_in.g_port``, ``u_raster_in.fence_data_q``,
+``u_overlap_queue``), and 1,526 are between a signal net and a supply
+rail (997 VSS, 529 VDD), for example::
+
+    violation type: Metal Spacing
+    	srcs: net:_37854_ inst:u_retire_in.g_port\[3\].entry_q\[69\]$_SDFFE_PN0P_
+    	bbox = (7.9020, 111.3320) - (7.9020, 111.3610) on Layer M1
+
+Signals have no M1 wire in this design, so these are the M1 shapes at the
+pins' access points that the router keeps with the wires it did not take
+off. On the filled database it reads them against the flops' own M1
+shapes and the rails, and does not mend them by routing the few nets
+again. Why the route stage's database, before fill, does not show them
+was not found in this session.
 
 Second attempt: ahead of the hold ECO's route
 ---------------------------------------------
