@@ -112,7 +112,7 @@ rail (997 VSS, 529 VDD), for example::
     	srcs: net:_37854_ inst:u_retire_in.g_port\[3\].entry_q\[69\]$_SDFFE_PN0P_
     	bbox = (7.9020, 111.3320) - (7.9020, 111.3610) on Layer M1
 
-Signals have no M1 wire in this design, so these are the M1 shapes at the
+Signals have no M1 wire in this design, so these are most likely the M1 shapes at the
 pins' access points that the router keeps with the wires it did not take
 off. On the filled database it reads them against the flops' own M1
 shapes and the rails, and does not mend them by routing the few nets
