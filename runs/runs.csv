@@ -54,3 +54,4 @@ top-route-14,51570dc,rop_top,detailed route of the rebuild from an empty build f
 top-eco-14,51570dc,rop_top,fill stage of the rebuild (hold ECO as top-eco-13; 8 route passes to 0 violations; 9956 s),5.1,0,-8.7,,0,
 top-signoff-14,51570dc,rop_top,sign-off of the rebuild (--record; 28 passed; clocks failed: slew 61.0 ps at TT on 2 pins),4.9,0,3.3,,0,7091
 top-flat-14,51570dc,both,flat timing of the rebuild (make check-flat-timing; func and scan at SS and FF pass),4.9,0,3.3,,,
+slice-reload-pass,c9861e3,rop_slice,one router pass on the unchanged routed slice in a new session (runs/eco_route_reload.rst; 796 s on 8 threads against 842 s for the route stage first pass),,,,,262,
