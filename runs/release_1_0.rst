@@ -182,6 +182,85 @@ top's release run was not started and nothing is tagged. A clock slew ECO
 stage on the filled database (``de51d61``) did not converge in its route
 and was taken out of the flow again (``runs/top_clock_slew.rst``).
 
+The rebuild of c9861e3 on a new machine
+---------------------------------------
+
+The next session began on a new machine of the same kind whose
+``/var/cache`` held no build, so the fill stage with the clock slew edit
+(``e733e77``) could not start from the route of ``51570dc``. The commit
+then on main, ``c9861e3`` (the flow of ``51570dc`` with that edit, and
+records), was cloned and built from an empty build folder::
+
+    git clone /work/main release && cd release
+    ln -s /var/cache/jyvaskyla-rop/build build
+    make -j 2 signoff SIGNOFF_FLAGS=--record
+
+with the thread counts that the Makefile pins. This machine ran the
+detailed routes 16% (top) and 21% (slice) faster than the one before.
+
+=====================  ========  ========  ====================================
+stage                  51570dc   c9861e3   result at c9861e3
+=====================  ========  ========  ====================================
+slice synthesis        32 s      39 s      16,811 cells
+slice scan to pins     85 s      95 s
+slice placement        162 s     158 s
+slice clock tree       181 s     156 s
+slice global route     1,014 s   1,017 s
+slice detailed route   5,391 s   4,235 s   10,326, 2,065, 1,669, 135, 19, 18,
+                                           18 and 0 violations, as before
+slice fill to views    286 s     368 s
+top synthesis          67 s      91 s
+top scan to pins       140 s     149 s
+top placement          516 s     402 s
+top H-tree and tree    489 s     427 s
+top tree repair        431 s     387 s
+top global route       1,823 s   1,826 s   setup -55.9 ps (TNS -3,338.8 ps)
+                                           at SS, hold 0.0 ps at FF, as before
+top detailed route     9,270 s   7,792 s   18,512, 2,808, 2,242, 137, 18, 6
+                                           and 6 violations, as before
+top fill stage (ECO)   9,956 s   not run   started, see below
+=====================  ========  ========  ====================================
+
+The slice's sign-off runs on this build::
+
+    signoff run signoff/rop_slice.toml -j 10 --record   (inside make)
+    SIGNOFF PASS rop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff run signoff/rop_slice.toml --out build/signoff/rop_slice_release -j 6 --release
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of ``51570dc`` to the last digit (setup 0.015791 ns,
+hold 0.006384 ns, 16,811 synthesized cells, 3,184.1 um2 of cells, 52.085
+mW), and ``runs/signoff.csv`` was written with no change. The slice's own
+checks on this build (``make check-cell-mix-slice check-scan-flush-slice
+check-floorplan check-four-state``)::
+
+    PASS cell_mix: SLVT 5 of 20023 cells (0.02%, limit 25%), hold buffers 104.3 of 3184.1 um2 (3.28%, limit under 10%)
+    PASS scan_flush rop_slice: 2 chains of 1853 1852 flops in build/rop_slice/final.odb, each pattern out after its length
+    PASS four_state_reset: no unknown control output after reset, ready from cycle 133 after release
+
+and the eleven floorplan rules pass.
+
+The top's fill stage began at its plan as before and then placed the
+clock buffer::
+
+    slack ss: setup wns -60.9 tns -1743.1, hold wns -16.2 tns -16.2
+    slack ff: setup wns 205.4 tns 0.0, hold wns -8.7 tns -53.7
+    Clock slew plan: 1 nets with pins above 57.0 ps at TT, of 8054 register clock pins
+    Swapped 347 cells to SLVT
+    Hold repair: 784 buffers inserted
+    Clock slew ECO: clock_eco_0 at (58.876, 107.729) on clknet_1_0_0_clknet_htree_always_on_regs drives 2 pins: {u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK} {u_clock_ctrl.slice_rst_q[2]$_DFF_P_/CLK}
+    Signal nets whose wires were taken off for the ECO's route: 5447
+
+Its route was in its first pass when the session's work was landed, and
+the session's stop ends it. The top's fill stage, final stage, views,
+sign-off run, own checks and both release runs are still to run on this
+build: with the build folder kept, ``make -j 2 signoff
+SIGNOFF_FLAGS=--record`` on the same checkout runs them from the fill
+stage on; from an empty folder it runs everything again, seven to eight
+hours on this machine (the fill stage estimated from its 9,956 s before)
+before the release runs.
+
 What changed since the fourth build
 -----------------------------------
 

@@ -55,3 +55,6 @@ top-eco-14,51570dc,rop_top,fill stage of the rebuild (hold ECO as top-eco-13; 8 
 top-signoff-14,51570dc,rop_top,sign-off of the rebuild (--record; 28 passed; clocks failed: slew 61.0 ps at TT on 2 pins),4.9,0,3.3,,0,7091
 top-flat-14,51570dc,both,flat timing of the rebuild (make check-flat-timing; func and scan at SS and FF pass),4.9,0,3.3,,,
 slice-reload-pass,c9861e3,rop_slice,one router pass on the unchanged routed slice in a new session (runs/eco_route_reload.rst; 796 s on 8 threads against 842 s for the route stage first pass),,,,,262,
+slice-release-15,c9861e3,rop_slice,sign-off of the rebuild on a new machine from an empty build folder (--record 28 checks; --release 29 checks; figures as slice-release-14),15.8,0,6.4,0,0,3184
+top-grt-15,c9861e3,rop_top,global route of the rebuild on a new machine (as top-grt-14; 1826 s),-55.9,-3339,0.0,0,,
+top-route-15,c9861e3,rop_top,detailed route of the rebuild on a new machine (as top-route-14 pass by pass; 7792 s on 14 threads),,,,,6,
