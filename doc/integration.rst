@@ -17,6 +17,11 @@ the slice is signed off, with the release bars too. The top's sign-off run
 on it passed every check but one: the clock slew at TT is 61.0 ps at two
 always-on flops against 60 ps (``runs/top_clock_slew.rst``). The top is
 therefore not signed off on this build, and release 1.0 is not made.
+The fix, one clock buffer placed in the top's fill stage, is in the rebuild
+of ``c9861e3`` on a new machine; there the slice came out the same to the
+last figure and signed off again, and the top repeated every stage through
+its detailed route, but its fill stage and sign-off had not run when this
+was written (``runs/release_1_0.rst``).
 
 Hand-off views
 ==============

@@ -26,6 +26,15 @@ so the top is **not signed off** on this build and release 1.0 is not
 made (see Open). The RTL was frozen at 6d70395, with one
 change since (436557a, `runs/rtl_freeze.rst`).
 
+The fix of that miss, a clock buffer placed in the top's fill stage
+(e733e77), is in the rebuild of c9861e3 that started on a new machine with
+an empty build folder. On it the slice came out the same to the last
+figure (SIGNOFF PASS with 28 checks, and with 29 under the release bars,
+and its own checks), and the top repeated the rebuild of 51570dc stage by
+stage through its detailed route. The top's fill stage, which holds the
+fix, and everything after it had not run when these figures were written
+(`runs/release_1_0.rst`, section on the rebuild of c9861e3).
+
 | target | limit | measured on the rebuild at 51570dc | run |
 |---|---|---|---|
 | clock, setup at SS, both modes | 1,176 ps | slice +15.8 ps; top +4.9 ps; flat +4.9 ps | sign-off runs; `make check-flat-timing` |
@@ -68,25 +77,35 @@ table and the four-state reset, all passing on the rebuild.
 Open:
 
 - Release 1.0: the top fails the specification's clock slew at TT on the
-  rebuild (61.0 ps against 60 ps at two always-on flops at the far end of
-  one leaf net, whose wire the hold ECO routed again). A scripted ECO
-  stage that buffers those pins (de51d61) did not converge when routing
-  again on the filled database (11,779 and 11,736 violations in its first
-  two passes, as the repair of da09fb5) and was taken out of the flow
-  again (`runs/top_clock_slew.rst`). The same edit now runs in the fill
-  stage ahead of the hold ECO's route (`flow/top/eco_fill.tcl`,
+  rebuild of 51570dc (61.0 ps against 60 ps at two always-on flops at the
+  far end of one leaf net, whose wire the hold ECO routed again). A
+  scripted ECO stage that buffers those pins (de51d61) did not converge
+  when routing again on the filled database (11,779 and 11,736 violations
+  in its first two passes, as the repair of da09fb5) and was taken out of
+  the flow again (`runs/top_clock_slew.rst`). The same edit now runs in
+  the fill stage ahead of the hold ECO's route (`flow/top/eco_fill.tcl`,
   `flow/top/clock_slew_plan.tcl`); it was run up to that route on a
   scratch copy (58.5 ps on the two pins before the ECO, one buffer
-  placed), and the fill stage, the final stage and the sign-off runs on it
-  are still to run (about 3 h 45 min on this machine). So the top is not
-  signed off on the rebuild, the top's release run has not run, and there
-  is no `v1.0` tag. Everything else on the rebuild
-  passed, the flat hold at FF included (+3.3 ps), with the hold ECO's
-  route clean after eight passes (`runs/release_1_0.rst`).
-- The ECO's route is not faster when it keeps the untouched wires: the
-  router's first pass routes every tile again. A repair of the last route
-  markers on the filled database stopped at a pin without access point and
-  was taken out (da09fb5, a99794e).
+  placed). The rebuild of c9861e3 that carries it started on a new machine
+  from an empty build folder, and had reached the top's fill stage but
+  not finished it when these figures were written: from an empty folder
+  the slice, the top's stages to its detailed route, its fill stage and
+  its sign-off take seven to eight hours on this machine kind. So the top is
+  not signed off, the top's release run has not run, and there is no
+  `v1.0` tag. Everything else on the rebuild of 51570dc passed, the flat
+  hold at FF included (+3.3 ps), with the hold ECO's route clean after
+  eight passes (`runs/release_1_0.rst`).
+- The ECO's route is not faster when it keeps the untouched wires. One
+  router pass over the slice's finished, unchanged route, in a session of
+  its own, took 94% of the time of the first pass that routed it from
+  nothing, and read 262 spacing markers that the route stage's last pass
+  had not (`runs/eco_route_reload.rst`): each pass checks the whole die,
+  so the ECO's time follows its passes, not the nets it routes again.
+  Hold repair ahead of the detailed route with the margin that extraction
+  takes, so that the ECO has little or nothing to route, is the way left;
+  it was not built. A repair of the last route markers on the filled
+  database stopped at a pin without access point and was taken out
+  (da09fb5, a99794e).
 - The top's own logic is about three times the plan's estimate, so the
   spine is 43.20 um wide and the die 250.56 um square, not the planned 20
   to 25 um and 230 um.
