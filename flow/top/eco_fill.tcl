@@ -28,9 +28,10 @@ foreach line [split [string trim [read $channel]] "\n"] {
 close $channel
 
 # CLOCK SLEW
-# Register clock pins above 57 ps at TT, planned in a session of its own
-# (clock_slew_plan.tcl, on the parasitics extracted above), get a clock
-# buffer of the tree's flavour beside them, one a net, ahead of the route.
+# A net with register clock pins above 57 ps at TT, planned in a session of
+# its own (clock_slew_plan.tcl, on the parasitics extracted above), gets a
+# clock buffer of the tree's flavour half way from its driver to those pins,
+# one a net, ahead of the route.
 set clock_buffer BUFx4f_ASAP7_75t_SL
 file delete -force $results/5_3_clock_plan.txt
 exec openroad -no_init -no_splash -threads $threads -exit flow/top/clock_slew_plan.tcl >@ stdout 2>@ stderr
@@ -41,7 +42,12 @@ set clock_plan {}
 set channel [open $results/5_3_clock_plan.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
   switch -- [lindex $line 0] {
-    buffer { dict set clock_plan [lindex $line 1] [lindex $line 2] }
+    buffer {
+      if {[llength $line] != 5} {
+        stage_fail "clock slew plan line without a location: $line"
+      }
+      dict set clock_plan [lindex $line 1] [lrange $line 2 4]
+    }
     "" {}
     default { stage_fail "unknown clock slew plan line: $line" }
   }
@@ -123,18 +129,11 @@ if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] >
   lappend touched {*}[hold_insert $plan hold_eco] {*}$marked_nets
   hold_legalize hold_eco
 
-  # Each clock slew buffer goes to the centre of its pins.
+  # Each clock slew buffer goes where the plan put it: half way from the
+  # net's driver to its listed pins (clock_slew_plan.tcl).
   set index 0
-  dict for {net pins} $clock_plan {
-    set xs 0
-    set ys 0
-    foreach name $pins {
-      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
-      incr xs $x
-      incr ys $y
-    }
-    set x [ord::dbu_to_microns [expr {$xs / [llength $pins]}]]
-    set y [ord::dbu_to_microns [expr {$ys / [llength $pins]}]]
+  dict for {net entry} $clock_plan {
+    lassign $entry pins x y
     insert_buffer -buffer_cell $clock_buffer -net $net -load_pins [get_pins $pins] \
       -location [list $x $y] -buffer_name clock_eco_$index -net_name clock_eco_net_$index
     puts "Clock slew ECO: clock_eco_$index at ($x, $y) on $net drives [llength $pins] pins: $pins"
