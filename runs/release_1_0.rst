@@ -218,7 +218,11 @@ top global route       1,823 s   1,826 s   setup -55.9 ps (TNS -3,338.8 ps)
                                            at SS, hold 0.0 ps at FF, as before
 top detailed route     9,270 s   7,792 s   18,512, 2,808, 2,242, 137, 18, 6
                                            and 6 violations, as before
-top fill stage (ECO)   9,956 s   not run   started, see below
+top fill stage (ECO)   9,956 s   7,530 s   ECO route 17,317, 6,407, 6,171, 102,
+                                           10, 7, 6, 6, 6, 6 and 0 markers
+top final stage        --        235 s
+top GDS and views      --        214 s
+top sign-off run       --        2,555 s   FAIL, clocks (see below)
 =====================  ========  ========  ====================================
 
 The slice's sign-off runs on this build::
@@ -252,14 +256,43 @@ clock buffer::
     Clock slew ECO: clock_eco_0 at (58.876, 107.729) on clknet_1_0_0_clknet_htree_always_on_regs drives 2 pins: {u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK} {u_clock_ctrl.slice_rst_q[2]$_DFF_P_/CLK}
     Signal nets whose wires were taken off for the ECO's route: 5447
 
-Its route was in its first pass when the session's work was landed, and
-the session's stop ends it. The top's fill stage, final stage, views,
-sign-off run, own checks and both release runs are still to run on this
-build: with the build folder kept, ``make -j 2 signoff
-SIGNOFF_FLAGS=--record`` on the same checkout runs them from the fill
-stage on; from an empty folder it runs everything again, seven to eight
-hours on this machine (the fill stage estimated from its 9,956 s before)
-before the release runs.
+A later session found the build folder kept and ran ``make -j 2 signoff
+SIGNOFF_FLAGS=--record`` on the same checkout again; it went on from the
+fill stage (the slice's stages, views and sign-off run were read as
+unchanged by their inputs' content and ran again only where make always
+runs them: the slice's sign-off run passed again with the same figures).
+The ECO route converged in its eleventh pass, and the top's sign-off
+run then read::
+
+    FAIL  clocks       8 of 10 items passed, 1289 s
+            fail slew/func/TT: 61.618 ps (at most 60), u_clock_ctrl.spine_rst_q$_DFF_P_/CLK; 1 of 8045 pins over
+            fail slew/scan/TT: 61.618 ps (at most 60), u_clock_ctrl.spine_rst_q$_DFF_P_/CLK; 1 of 8045 pins over
+    PASS  ir           2 of 2 items passed, 1373 s
+    PASS  drc          3 of 3 items passed, 2555 s
+    SIGNOFF FAIL rop_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +5.3 ps at SS, hold +3.1 ps at FF (+19.2 ps at SS),
+IR drop 1.98% (VDD) and 1.94% (VSS), 46,982 placed cells, 7,091.4 um2 of
+cells, 454.0 mm of wire, 0 router violations. The buffer took the two
+flops it drove off the list, and the next flop on the same branch went
+over the limit instead (``runs/top_clock_slew.rst``, result of the second
+attempt). The own checks on this build::
+
+    PASS cell_mix: SLVT 1837 of 46982 cells (3.91%, limit 25%), hold buffers 220.3 of 7091.4 um2 (3.11%, limit under 10%)
+    PASS scan_flush rop_top: 16 chains of 1853 1852 1853 1852 1853 1852 1853 1852 1006 1001 1006 1006 1006 1006 1006 1006 flops in build/rop_top/final.odb, each pattern out after its length
+    PASS clock_report ss: insertion 502.8 ps (limit 595), skew 88.6 ps (limit 100), tap spread 7.1 ps (limit 15)
+    PASS clock_report ff: insertion 325.0 ps (limit 595), skew 65.2 ps (limit 100), tap spread 3.0 ps (limit 15)
+    PASS flat_timing func ss: setup WNS 5.3 ps TNS 0.0 ps, hold WNS 19.2 ps TNS 0.0 ps
+    PASS flat_timing func ff: setup WNS 222.9 ps TNS 0.0 ps, hold WNS 3.1 ps TNS 0.0 ps
+    PASS flat_timing scan ss: setup WNS 5283.7 ps TNS 0.0 ps, hold WNS 19.2 ps TNS 0.0 ps
+    PASS flat_timing scan ff: setup WNS 5603.4 ps TNS 0.0 ps, hold WNS 3.1 ps TNS 0.0 ps
+
+So the rebuild of ``c9861e3`` is not signed off at the top either, and its
+release run was not started. The third attempt at the clock slew
+(``45cfbdf``) changes only the fill stage's clock slew plan and its reading
+in ``flow/top/eco_fill.tcl``; the same checkout, moved to that commit, runs
+the fill stage and everything after it again (see the section on the
+rebuild of ``45cfbdf`` below, once it has run).
 
 What changed since the fourth build
 -----------------------------------

@@ -58,3 +58,6 @@ slice-reload-pass,c9861e3,rop_slice,one router pass on the unchanged routed slic
 slice-release-15,c9861e3,rop_slice,sign-off of the rebuild on a new machine from an empty build folder (--record 28 checks; --release 29 checks; figures as slice-release-14),15.8,0,6.4,0,0,3184
 top-grt-15,c9861e3,rop_top,global route of the rebuild on a new machine (as top-grt-14; 1826 s),-55.9,-3339,0.0,0,,
 top-route-15,c9861e3,rop_top,detailed route of the rebuild on a new machine (as top-route-14 pass by pass; 7792 s on 14 threads),,,,,6,
+top-eco-15,c9861e3,rop_top,fill stage of the rebuild with the clock slew buffer at the far pins (ECO route 0 markers after 11 passes; 7530 s on 14 threads),,,,,0,
+top-signoff-15,c9861e3,rop_top,sign-off of the rebuild (--record; 28 passed; clocks failed: slew 61.6 ps at TT on u_clock_ctrl.spine_rst_q),5.3,0,3.1,,0,7091
+top-flat-15,c9861e3,both,flat timing of the rebuild (make check-flat-timing; func and scan at SS and FF pass),5.3,0,3.1,,,

@@ -150,3 +150,83 @@ sign-off runs on it were not run in this session: the fill stage takes
 about 2 h 45 min on this machine, and the sign-off runs another hour. The
 next ``make -j 2 signoff`` runs the fill stage again from the route
 stage's database and everything after it.
+
+Result of the second attempt
+----------------------------
+
+The rebuild of ``c9861e3`` (``runs/release_1_0.rst``) ran the fill stage
+with the edit to its end (7,530 s on fourteen threads). Its ECO route
+converged in its eleventh pass (17,317, 6,407, 6,171, 102, 10, 7, 6, 6,
+6, 6 and 0 markers), and the final stage, the views and the top's sign-off
+run followed (``signoff run signoff/rop_top.toml -j 10 --record``, inside
+``make -j 2 signoff SIGNOFF_FLAGS=--record``). It passed 28 checks and
+failed one, the same as before, at another flop of the same net::
+
+    FAIL  clocks       8 of 10 items passed, 1289 s
+            fail slew/func/TT: 61.618 ps (at most 60), u_clock_ctrl.spine_rst_q$_DFF_P_/CLK; 1 of 8045 pins over
+            fail slew/scan/TT: 61.618 ps (at most 60), u_clock_ctrl.spine_rst_q$_DFF_P_/CLK; 1 of 8045 pins over
+    SIGNOFF FAIL rop_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The net read in OpenSTA on the final database and sign-off's SPEF at TT::
+
+    net clknet_1_0_0_clknet_htree_always_on_regs
+    clock_eco_017628/A                              BUFx4f_ASAP7_75t_SL      input slew 71.1/70.0
+    u_clock_ctrl.spine_rst_q$_DFF_P_/CLK            SDFHx1_ASAP7_75t_L       input slew 61.6/60.4
+    u_clock_ctrl.u_sync_reset.meta_q$_DFF_PN0_/CLK  DFFASRHQNx1_ASAP7_75t_L  input slew 39.9/38.4
+    rst_sync_n$_DFF_PN0_/CLK                        DFFASRHQNx1_ASAP7_75t_L  input slew 40.0/38.5
+    clkbuf_1_0_0_clknet_htree_always_on_regs/Y      BUFx12f_ASAP7_75t_SL     output slew 14.5/11.1
+     Wire capacitance: 21.544-21.544
+
+The buffer did what it was placed for: the two flops behind it are no
+longer among the pins over the limit. But it stood at the far end of the
+net's northern branch, so the long wire from the driver at (106.5, 68.2)
+up the spine and along its western arm stayed on the driver's net, now
+ending at the buffer's input (71.1 ps, not a register pin, so not judged)
+and passing ``spine_rst_q`` at (93.8, 107.6) on the way, which the route
+took from 57.0 ps to 61.6 ps. The plan had read that flop at or below
+57 ps and left it on the net. So a buffer beside the far pins cannot mend
+a slew that the branch's wire makes; it has to split the wire.
+
+Third attempt: half way along the branch
+----------------------------------------
+
+``45cfbdf`` changes where the buffer goes and what it drives
+(``flow/top/clock_slew_plan.tcl``, read by ``flow/top/eco_fill.tcl``):
+
+- The pins over 57 ps are found as before.
+- The buffer goes to the midpoint between the net's driver and the centre
+  of those pins. A midpoint over a slice moves to the slice's nearest
+  edge, into the spine, where the legalizer finds it a site.
+- It drives every leaf cell's pin on the net that lies nearer to it than
+  to the driver (Manhattan distance); a slice's pin stays on the driver.
+  The stage fails if a listed pin would stay on the driver.
+- The plan file now carries the location, and the fill stage fails on a
+  line without one.
+
+On the route stage's database of the rebuild, with the parasitics that
+the fill stage extracts, the plan reads::
+
+    Clock pin u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK on clknet_1_0_0_clknet_htree_always_on_regs: 58.5 ps at TT
+    Clock pin u_clock_ctrl.slice_rst_q[2]$_DFF_P_/CLK on clknet_1_0_0_clknet_htree_always_on_regs: 58.5 ps at TT
+    Clock slew plan: the midpoint on clknet_1_0_0_clknet_htree_always_on_regs lies over u_slice2, moved 15.704 um to its edge
+    Clock slew plan: clknet_1_0_0_clknet_htree_always_on_regs driven at (106.522, 68.175), buffer at (82.699, 103.656) for 3 pins: {u_clock_ctrl.spine_rst_q$_DFF_P_/CLK} {u_clock_ctrl.slice_rst_q[2]$_DFF_P_/CLK} {u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK}
+
+The two synchronizer flops at (124, 7) stay on the driver. An estimate on
+placement parasitics (``estimate_parasitics -placement`` with the flow's
+wire settings, on a scratch session of the same database, before and
+after the same ``insert_buffer``) gives at TT::
+
+    before u_clock_ctrl.spine_rst_q$_DFF_P_/CLK               slew 57.2 arrival 374.9
+    before u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK            slew 66.6 arrival 378.6
+    before u_clock_ctrl.u_sync_reset.meta_q$_DFF_PN0_/CLK     slew 56.7 arrival 374.7
+    after u_clock_ctrl.spine_rst_q$_DFF_P_/CLK               slew 19.7 arrival 390.0
+    after u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK            slew 21.5 arrival 392.0
+    after u_clock_ctrl.u_sync_reset.meta_q$_DFF_PN0_/CLK     slew 53.6 arrival 374.3
+
+This is an estimate, not the routed figure. The three flops' clock comes
+about 15 ps later at TT. Their paths on the final database of
+``c9861e3``, read before the change with sign-off's SPEF: the worst setup
+from ``spine_rst_q`` has 38.7 ps at SS (into a clock gate's enable), the
+worst hold into it 22.3 ps at FF (its scan-in pin), and into
+``slice_rst_q[0]`` 36.3 ps at FF; the later launch adds hold margin on
+the paths out of them.
