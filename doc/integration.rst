@@ -18,10 +18,13 @@ on it passed every check but one: the clock slew at TT is 61.0 ps at two
 always-on flops against 60 ps (``runs/top_clock_slew.rst``). The top is
 therefore not signed off on this build, and release 1.0 is not made.
 The fix, one clock buffer placed in the top's fill stage, is in the rebuild
-of ``c9861e3`` on a new machine; there the slice came out the same to the
-last figure and signed off again, and the top repeated every stage through
-its detailed route, but its fill stage and sign-off had not run when this
-was written (``runs/release_1_0.rst``).
+of ``c9861e3`` on a new machine. There the slice came out the same to the
+last figure and signed off again, and the top ran to its sign-off, which
+failed the same check at the next flop on the same clock branch (61.6 ps at
+``u_clock_ctrl.spine_rst_q``; setup +5.3 ps and hold +3.1 ps at FF, every
+other check passing). The third attempt, which puts the buffer half way
+along that branch (``45cfbdf``), was running when this was written
+(``runs/top_clock_slew.rst``).
 
 Hand-off views
 ==============
