@@ -1,8 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is to be the build of commit ``51570dc``, made and signed off
-from a clean checkout of that commit by::
+Release 1.0 is the build of commit ``f8bf0aa`` (tag ``v1.0``), made and
+signed off from a clean checkout of that commit on an empty build folder
+(the last section below). The first build meant for it was that of
+``51570dc``, made from a clean checkout of that commit by::
 
     git clone /work/main release && cd release
     ln -s /var/cache/jyvaskyla-rop/build build
@@ -290,9 +292,10 @@ attempt). The own checks on this build::
 So the rebuild of ``c9861e3`` is not signed off at the top either, and its
 release run was not started. The third attempt at the clock slew
 (``45cfbdf``) changes only the fill stage's clock slew plan and its reading
-in ``flow/top/eco_fill.tcl``; the same checkout, moved to that commit, runs
-the fill stage and everything after it again (see the section on the
-rebuild of ``45cfbdf`` below, once it has run).
+in ``flow/top/eco_fill.tcl``. The same checkout was moved to that commit
+and its fill stage started again, but the machine was replaced before the
+stage ended; the rebuild of ``f8bf0aa`` below ran it from an empty build
+folder on another new machine.
 
 What changed since the fourth build
 -----------------------------------
@@ -330,3 +333,144 @@ The fourth build of the top (``runs/top_signoff_fourth.rst``, flow of
 - The bench's latency test counts the retires that a port takes for a
   slice whose grant port is held (``4eb1909``, ``runs/bench_mutant108.rst``),
   which catches the top's last surviving control mutant (108).
+
+The rebuild of f8bf0aa on a new machine
+---------------------------------------
+
+The next session began again on a new machine of the same kind (15 cores
+of an AMD EPYC, 47 GiB) with no ``/var/cache`` build, so the fill stage of
+``45cfbdf`` could not start from the route of ``c9861e3``. The commit then
+on main, ``f8bf0aa`` (the flow of ``45cfbdf`` with records and notes), was
+cloned and built from an empty build folder at 05:43::
+
+    git clone /work/main release && cd release
+    ln -s /var/cache/jyvaskyla-rop/build build
+    make -j 2 signoff SIGNOFF_FLAGS=--record
+
+with the thread counts that the Makefile pins. Every stage repeated the
+results of ``c9861e3`` (the same cell counts, slacks and router violations
+pass by pass) up to the fill stage, whose clock slew plan is the only
+change; this machine ran them in 45% to 73% of the time.
+
+=====================  ========  ========  ====================================
+stage                  c9861e3   f8bf0aa   result at f8bf0aa
+=====================  ========  ========  ====================================
+slice synthesis        39 s      21 s      16,811 cells
+slice scan to pins     95 s      56 s
+slice placement        158 s     111 s
+slice clock tree       156 s     111 s
+slice global route     1,017 s   542 s
+slice detailed route   4,235 s   2,599 s   10,326, 2,065, 1,669, 135, 19, 18,
+                                           18 and 0 violations, as before
+slice fill to views    368 s     240 s
+top synthesis          91 s      47 s
+top scan to pins       149 s     108 s
+top placement          402 s     272 s
+top H-tree and tree    427 s     310 s
+top tree repair        387 s     237 s
+top global route       1,826 s   954 s     setup -55.9 ps (TNS -3,338.8 ps)
+                                           at SS, hold 0.0 ps at FF, as before
+top detailed route     7,792 s   3,509 s   18,512, 2,808, 2,242, 137, 18, 6
+                                           and 6 violations, as before
+top fill stage (ECO)   7,530 s   3,805 s   ECO route 17,443, 6,405, 6,136, 86,
+                                           15, 13, 13 and 0 markers
+top final stage        235 s     155 s
+top GDS and views      214 s     116 s
+top sign-off run       2,555 s   1,578 s   PASS, 29 checks
+=====================  ========  ========  ====================================
+
+The build ran from 05:43 to 10:03 (sign-off verdict of the top), with the
+own checks ending at 10:28.
+
+The slice's sign-off run inside ``make`` read ``lock`` as not applicable,
+because the checkout's parent folder on this machine held no copy of the
+locked limits that ``signoff lock`` compares with::
+
+    SIGNOFF PASS rop_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+With that copy in place (``signoff lock``: ``LOCK PASS``, 0 of 2 locked
+files missing or changed), the same command was run again by hand on the
+same build beside the top's tree stages, and its release run after it::
+
+    signoff run signoff/rop_slice.toml --out build/signoff/rop_slice -j 10 --record
+    SIGNOFF PASS rop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff run signoff/rop_slice.toml --out build/signoff/rop_slice_release -j 10 --release
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice's figures are those of ``51570dc`` and ``c9861e3`` to the last
+digit (setup 0.015791 ns, hold 0.006384 ns, 16,811 synthesized cells,
+3,184.1 um2, 52.085 mW), and ``runs/signoff.csv`` kept its slice rows.
+
+The top's run inside ``make`` (the lock copy was in place by then)::
+
+    signoff run signoff/rop_top.toml --out build/signoff/rop_top -j 10 --record
+    PASS  clocks       10 of 10 items passed, 926 s
+    PASS  ir           2 of 2 items passed, 817 s
+    PASS  drc          3 of 3 items passed, 1578 s
+    SIGNOFF PASS rop_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and its release run, by hand with the command of ``make release``::
+
+    signoff run signoff/rop_top.toml --out build/signoff/rop_top_release -j 10 --release
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures from its report: setup +4.437 ps at SS
+(``u_overlap_queue.head_q[179]`` to ``u_overlap_queue.rd_ptr_q[8]``), hold
++18.4 ps at SS and +3.26 ps at FF (``queue_wr_data[12]`` into the queue
+SRAM's write data, on the SRAM's typical-only view, an estimate) in both
+modes; clock slew at TT 53.8 ps at ``u_clock_ctrl.slice_rst_q[1]``, 0 of
+8,045 pins over 60 ps; static IR drop VDD 1.98% (13.9 mV) and VSS 1.94%
+(13.6 mV) at ``u_slice3``; 0 router violations, 0 opens and shorts of
+48,676 signal nets, DRC deck of 258 rules clean; 7,091.45 um2 of cells,
+454.0 mm of wire, 249.96 mW at TT on the workload (the SRAMs' share on
+their typical-only view, an estimate); bench 15 of 15, mutants 27 of 30
+(control 20 of 20), lines 99.85% and branches 99.51%. ``runs/signoff.csv``
+took the top's new rows (cell area, hold, setup, power, wire length).
+
+The own checks, inside ``make`` (``make -j 1 -k checks check-floorplan
+check-floorplan-top cell-table``)::
+
+    PASS four_state_reset: no unknown control output after reset, ready from cycle 133 after release
+    PASS cell_mix: SLVT 5 of 20023 cells (0.02%, limit 25%), hold buffers 104.3 of 3184.1 um2 (3.28%, limit under 10%)
+    PASS cell_mix: SLVT 1837 of 46982 cells (3.91%, limit 25%), hold buffers 220.3 of 7091.4 um2 (3.11%, limit under 10%)
+    PASS scan_flush rop_slice: 2 chains of 1853 1852 flops in build/rop_slice/final.odb, each pattern out after its length
+    PASS scan_flush rop_top: 16 chains of 1853 1852 1853 1852 1853 1852 1853 1852 1006 1001 1006 1006 1006 1006 1006 1006 flops in build/rop_top/final.odb, each pattern out after its length
+    PASS clock_report ss: insertion 503.0 ps (limit 595), skew 88.8 ps (limit 100), tap spread 7.2 ps (limit 15)
+    PASS clock_report ff: insertion 325.1 ps (limit 595), skew 65.4 ps (limit 100), tap spread 3.1 ps (limit 15)
+    PASS flat_timing func ss: setup WNS 4.4 ps TNS 0.0 ps, hold WNS 18.4 ps TNS 0.0 ps
+    PASS flat_timing func ff: setup WNS 223.5 ps TNS 0.0 ps, hold WNS 3.3 ps TNS 0.0 ps
+    PASS flat_timing scan ss: setup WNS 5284.2 ps TNS 0.0 ps, hold WNS 18.4 ps TNS 0.0 ps
+    PASS flat_timing scan ff: setup WNS 5603.0 ps TNS 0.0 ps, hold WNS 3.3 ps TNS 0.0 ps
+    PASS idle_power rop_top: idle 1.823 mW (5906.3 to 6376.7 ns) is 6.1% of workload 30.065 mW (941.2 to 5645.2 ns), limit 15%
+    PASS cell_table: 127,074 standard cells as built (46,982 in the top, 4 x 20,023 in the slices) against 94,000 planned, every cell classified
+
+and every floorplan rule of both levels (eleven at the slice; keep-outs,
+routing layers, ``htree_layers``, scan chains and scan enable at the top),
+with the H-tree's 18 nets at 286.1 um on M6 and 292.6 um on M7 and
+15.68 um on other layers within 1.5 um of pins. After the runs, ``make
+plan-cell-table CELL_TABLE_BUILD="release 1.0, f8bf0aa"`` wrote the plan's
+cell tables (the top's clock unit has the ECO's clock buffer more than at
+``51570dc``), and ``make runs/rop_top.png`` drew the picture again, which
+came out the same file as the committed one.
+
+Against the README
+------------------
+
+Each row of the README's table of targets, against this build:
+
+- Setup at SS: slice +15.8 ps, top +4.4 ps, flat +4.4 ps; as in the table.
+- Hold: slice +22.0 ps at SS and +6.4 ps at FF (slice figures of the
+  earlier builds, the same slice to the last digit), top and flat +18.4 ps
+  at SS and +3.3 ps at FF; as in the table.
+- Insertion, skew and tap spread: 503.0 / 325.1, 88.8 / 65.4 and
+  7.2 / 3.1 ps; as in the table.
+- Clock slew at TT: top 53.8 ps; slice 23.7 ps, from the slice's earlier
+  builds (the same slice); as in the table.
+- H-tree layers, SLVT share, hold-buffer area, idle power, IR drop, cells,
+  slice outline, scan flush, four-state reset: the lines above; as in the
+  table.
+- Throughput, latency, bench, mutants and coverage: the sign-off runs'
+  bench and reports above; as in the table.
+- Sign-off: PASS at both levels with ``--record`` and with ``--release``.

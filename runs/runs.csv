@@ -61,3 +61,9 @@ top-route-15,c9861e3,rop_top,detailed route of the rebuild on a new machine (as 
 top-eco-15,c9861e3,rop_top,fill stage of the rebuild with the clock slew buffer at the far pins (ECO route 0 markers after 11 passes; 7530 s on 14 threads),,,,,0,
 top-signoff-15,c9861e3,rop_top,sign-off of the rebuild (--record; 28 passed; clocks failed: slew 61.6 ps at TT on u_clock_ctrl.spine_rst_q),5.3,0,3.1,,0,7091
 top-flat-15,c9861e3,both,flat timing of the rebuild (make check-flat-timing; func and scan at SS and FF pass),5.3,0,3.1,,,
+slice-release-16,f8bf0aa,rop_slice,release 1.0: sign-off of the rebuild on a new machine from an empty build folder (--record 28 checks; --release 29 checks; figures as slice-release-15),15.8,0,6.4,0,0,3184
+top-grt-16,f8bf0aa,rop_top,global route of release 1.0 (as top-grt-15; 954 s),-55.9,-3339,0.0,0,,
+top-route-16,f8bf0aa,rop_top,detailed route of release 1.0 (as top-route-15 pass by pass; 3509 s on 14 threads),,,,,6,
+top-eco-16,f8bf0aa,rop_top,fill stage of release 1.0 with the clock slew buffer half way along the branch (ECO route 0 markers after 8 passes; 3805 s on 14 threads),,,,,0,
+top-signoff-16,f8bf0aa,rop_top,release 1.0: sign-off (--record 29 checks PASS; --release 30 checks PASS; clock slew 53.8 ps at TT),4.4,0,3.3,,0,7091
+top-flat-16,f8bf0aa,both,flat timing of release 1.0 (make check-flat-timing; func and scan at SS and FF pass),4.4,0,3.3,,,

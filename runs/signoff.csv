@@ -23,16 +23,16 @@ rop_top,bench_raster_quads_per_cycle,3.434
 rop_top,bench_retire_quads_per_cycle,3.417
 rop_top,bench_workload_end_ns,5809.9
 rop_top,bench_workload_start_ns,1105.9
-rop_top,cell_area_um2,7091.33
+rop_top,cell_area_um2,7091.45
 rop_top,core_area_um2,61702.6
 rop_top,die_area_um2,62780.3
 rop_top,excepted_endpoints,8
 rop_top,exceptions,6
-rop_top,hold_slack_ns,0.00332
+rop_top,hold_slack_ns,0.00326
 rop_top,max_delays_ns,11.176
 rop_top,period_ns,1.176
-rop_top,power_mw,249.954
-rop_top,setup_slack_ns,0.004906
+rop_top,power_mw,249.956
+rop_top,setup_slack_ns,0.004437
 rop_top,synth_cells,38655
 rop_top,timed_endpoints,36274
-rop_top,wire_length_um,454003
+rop_top,wire_length_um,454005

@@ -230,3 +230,35 @@ from ``spine_rst_q`` has 38.7 ps at SS (into a clock gate's enable), the
 worst hold into it 22.3 ps at FF (its scan-in pin), and into
 ``slice_rst_q[0]`` 36.3 ps at FF; the later launch adds hold margin on
 the paths out of them.
+
+Result of the third attempt
+---------------------------
+
+The build folder of ``c9861e3`` did not reach a next session: the machine
+was replaced. The third attempt ran in the rebuild of ``f8bf0aa`` (the flow
+of ``45cfbdf``) from an empty build folder (``runs/release_1_0.rst``). Its
+fill stage placed the buffer where the plan above had put it::
+
+    Clock slew plan: clknet_1_0_0_clknet_htree_always_on_regs driven at (106.522, 68.175), buffer at (82.699, 103.656) for 3 pins: {u_clock_ctrl.spine_rst_q$_DFF_P_/CLK} {u_clock_ctrl.slice_rst_q[2]$_DFF_P_/CLK} {u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK}
+    Clock slew ECO: clock_eco_0 at (82.699, 103.656) on clknet_1_0_0_clknet_htree_always_on_regs drives 3 pins: {u_clock_ctrl.spine_rst_q$_DFF_P_/CLK} {u_clock_ctrl.slice_rst_q[2]$_DFF_P_/CLK} {u_clock_ctrl.slice_rst_q[0]$_DFF_P_/CLK}
+    Signal nets whose wires were taken off for the ECO's route: 5449
+
+Its ECO route converged in eight passes (17,443, 6,405, 6,136, 86, 15, 13,
+13 and 0 markers; 3,805 s for the stage on fourteen threads). The top's
+sign-off run (``signoff run signoff/rop_top.toml -j 10 --record``) passed
+every check::
+
+    PASS  clocks       10 of 10 items passed, 926 s
+    SIGNOFF PASS rop_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the clock slew at TT, as the run's report gives it::
+
+    slew/func/TT: 53.806 ps (at most 60), u_clock_ctrl.slice_rst_q[1]$_DFF_P_/CLK; 0 of 8045 pins over
+    slew/scan/TT: 53.806 ps (at most 60), u_clock_ctrl.slice_rst_q[1]$_DFF_P_/CLK; 0 of 8045 pins over
+
+The worst pin is now a flop of the always-on group that the plan did not
+touch (``slice_rst_q[1]``), 6.2 ps under the limit. The routed slews of the
+three flops behind the buffer were not read on their own. The paths of the
+later clock, which the estimate above weighed, stay met: setup +4.4 ps at
+SS and hold +3.3 ps at FF are on other paths (``u_overlap_queue`` and the
+queue SRAM's write data). The item is closed by this attempt.
