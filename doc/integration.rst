@@ -11,19 +11,13 @@ gives grants to the blend unit on its east edge. Clock, reset and scan enter
 on the south edge. The ports and their rules are in the Jyvaskyla-ROP
 interface specification.
 
-The figures here are from the rebuild of ``51570dc`` from an empty build
-folder (``runs/release_1_0.rst``), where they name no other build. On it
-the slice is signed off, with the release bars too. The top's sign-off run
-on it passed every check but one: the clock slew at TT is 61.0 ps at two
-always-on flops against 60 ps (``runs/top_clock_slew.rst``). The top is
-therefore not signed off on this build, and release 1.0 is not made.
-The fix, one clock buffer placed in the top's fill stage, is in the rebuild
-of ``c9861e3`` on a new machine. There the slice came out the same to the
-last figure and signed off again, and the top ran to its sign-off, which
-failed the same check at the next flop on the same clock branch (61.6 ps at
-``u_clock_ctrl.spine_rst_q``; setup +5.3 ps and hold +3.1 ps at FF, every
-other check passing). The third attempt, which puts the buffer half way
-along that branch (``45cfbdf``), was running when this was written
+The figures here are from release 1.0, the build of ``f8bf0aa`` (tag
+``v1.0``) from a clean checkout and an empty build folder
+(``runs/release_1_0.rst``), where they name no other build. Both levels are
+signed off on it, with the release bars too, and every check of the
+project's own passes on it. The clock slew at TT, the last item missed on
+earlier builds, is 53.8 ps at worst against 60 ps, after one clock buffer
+that the top's fill stage places half way along the always-on branch
 (``runs/top_clock_slew.rst``).
 
 Hand-off views
@@ -93,7 +87,7 @@ and 100 MHz in scan shift. It gates its own clocks when idle and needs no
 enable from outside. The chip's clock tree should balance the ``clk`` pin
 against the block's insertion.
 
-.. list-table:: Insertion from the ``clk`` pin, both levels extracted (``make check-clock``, rebuild at ``51570dc``)
+.. list-table:: Insertion from the ``clk`` pin, both levels extracted (``make check-clock``, release 1.0)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -102,16 +96,16 @@ against the block's insertion.
      - FF
      - Limit
    * - Latest register or SRAM clock pin
-     - 502.9 ps
-     - 325.0 ps
+     - 503.0 ps
+     - 325.1 ps
      - 595 ps
    * - Skew
-     - 88.7 ps
-     - 65.2 ps
+     - 88.8 ps
+     - 65.4 ps
      - 100 ps
    * - Spread of the five H-tree taps
-     - 7.1 ps
-     - 3.0 ps
+     - 7.2 ps
+     - 3.1 ps
      - 15 ps
 
 The check reads 22,902 registers and 74 SRAM clock pins of both levels
@@ -255,8 +249,8 @@ mean (``map_set_tag[0]`` at ``904e9d4``). Each outside delay is what the
 chip may use, and the block uses the rest of the 1.176 ns less 35 ps of
 setup uncertainty. Minimum delays are 0. In the analysis every input is
 driven by ``BUFx4_ASAP7_75t_R`` and every output drives 8 fF. The top's
-sign-off checks each budget in both modes (setup +4.9 ps at SS, hold +3.3 ps
-at FF, rebuild at ``51570dc``).
+sign-off checks each budget in both modes (setup +4.4 ps at SS, hold +3.3 ps
+at FF, release 1.0).
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -370,14 +364,15 @@ The plan derives the 240 ps (Sizes and margins, Slice budget) from the arm
 register's clock to output (120 ps), up to 50 um of wire with a buffer
 (60 ps), the late and early derates on the tree below the root (45 ps) and
 the tap spread (15 ps). The slice signs off against this budget alone
-(setup +15.8 ps at SS, hold +6.4 ps at FF, build at ``51570dc``).
+(setup +15.8 ps at SS, hold +6.4 ps at FF, release 1.0 and the builds
+before it).
 
 Flat timing checks the budget's assumptions. ``make check-flat-timing``
 (``scripts/flat_timing.tcl``) links the top's netlist to four copies of the
 slice's, reads both levels' extracted parasitics and times every path across
 a slice boundary in its own place, in both modes at SS and FF. On the
-rebuild of ``51570dc`` it passes everywhere: setup +4.9 ps and hold
-+18.3 ps at SS, hold +3.3 ps at FF, in both modes, the same as the top's
+release 1.0 it passes everywhere: setup +4.4 ps and hold +18.4 ps at
+SS, hold +3.3 ps at FF, in both modes, the same as the top's
 own sign-off on the slice's views. On the build of ``5ec85fe`` hold at FF
 had missed by 1.7 ps on ``raster_data[109]`` into
 ``u_raster_in.head_config_q[3]``, whose chain the ECO had put on another
@@ -457,7 +452,7 @@ levels because their drops add. Drop outside the block, up to the pads, is
 not part of this budget. Each SRAM counts 1.5 mW, as the specification
 sets.
 
-.. list-table:: IR drop (sign-off runs on the rebuild of ``51570dc``)
+.. list-table:: IR drop (sign-off runs of release 1.0)
    :header-rows: 1
    :widths: 30 20 50
 

@@ -16,49 +16,41 @@ The routed slice is in `runs/rop_slice.png`.
 
 ## Results
 
-Release 1.0 is to be a rebuild from an empty build folder (`make -j 2
-signoff SIGNOFF_FLAGS=--record`, `runs/release_1_0.rst`). The figures
-below are from the rebuild of c9861e3 on this machine kind and its runs,
-where a row names no other build. The slice signed off on it: SIGNOFF
-PASS with 28 checks, and SIGNOFF PASS with 29 checks under the release
-bars, the same to the last figure as on 51570dc. The top's sign-off run
-on it passed 28 checks and failed one, the clock slew at TT: 61.6 ps at
-one always-on flop (`u_clock_ctrl.spine_rst_q`), limit 60 ps. So the top
-is **not signed off** and release 1.0 is not made (see Open). The RTL
-was frozen at 6d70395, with one change since (436557a,
+Release 1.0 is commit f8bf0aa, tagged `v1.0`: a clean checkout built from
+an empty build folder on one machine (`make -j 2 signoff
+SIGNOFF_FLAGS=--record`, then the release runs of `make release`),
+`runs/release_1_0.rst`. Both levels are signed off: the slice SIGNOFF PASS
+with 28 checks and with 29 under the release bars, the top SIGNOFF PASS
+with 29 checks and with 30 under the release bars. Every own check passed
+on the same build. The figures below are from that build and its runs. The
+RTL was frozen at 6d70395, with one change since (436557a,
 `runs/rtl_freeze.rst`).
 
-The clock buffer of c9861e3 took the two flops that missed on 51570dc
-off the list, but stood at the far end of their clock branch, so the next
-flop on that branch went over instead. The third attempt (45cfbdf) puts
-the buffer half way along the branch; on the same build folder its fill
-stage and everything after it were running when these figures were
-written (`runs/top_clock_slew.rst`).
-
-| target | limit | measured on the rebuild of c9861e3 | run |
+| target | limit | release 1.0 (f8bf0aa) | run |
 |---|---|---|---|
-| clock, setup at SS, both modes | 1,176 ps | slice +15.8 ps; top +5.3 ps; flat +5.3 ps | sign-off runs; `make check-flat-timing` |
-| hold at SS and FF, both modes | 0 | slice +22.0 ps at SS, +6.4 ps at FF; top +19.2 ps at SS, +3.1 ps at FF; flat +19.2 ps at SS, +3.1 ps at FF | sign-off runs; `make check-flat-timing` |
-| insertion, skew, tap spread at SS / FF | 595, 100, 15 ps | 502.8 / 325.0 ps; 88.6 / 65.2 ps; 7.1 / 3.0 ps | `make check-clock` |
-| clock slew at registers, TT | 60 ps | slice 23.7 ps; top **61.6 ps** at 1 of 8,045 clock pins (`u_clock_ctrl.spine_rst_q`); on 51570dc 61.0 ps at 2 pins | sign-off runs (`clocks`) |
-| H-tree on M6 and M7 | M6 and M7 | 51570dc: 286.1 um on M6, 292.6 um on M7, other layers (15.8 um) only within 1.5 um of pins (not run on c9861e3) | `make check-floorplan-top` (`htree_layers`) |
+| clock, setup at SS, both modes | 1,176 ps | slice +15.8 ps; top +4.4 ps; flat +4.4 ps | sign-off runs; `make check-flat-timing` |
+| hold at SS and FF, both modes | 0 | slice +22.0 ps at SS, +6.4 ps at FF; top +18.4 ps at SS, +3.3 ps at FF; flat +18.4 ps at SS, +3.3 ps at FF | sign-off runs; `make check-flat-timing` |
+| insertion, skew, tap spread at SS / FF | 595, 100, 15 ps | 503.0 / 325.1 ps; 88.8 / 65.4 ps; 7.2 / 3.1 ps | `make check-clock` |
+| clock slew at registers, TT | 60 ps | slice 23.7 ps; top 53.8 ps (`u_clock_ctrl.slice_rst_q[1]`), 0 of 8,045 clock pins over | sign-off runs (`clocks`) |
+| H-tree on M6 and M7 | M6 and M7 | 286.1 um on M6, 292.6 um on M7, other layers (15.7 um) only within 1.5 um of pins | `make check-floorplan-top` (`htree_layers`) |
 | slice budget in all four places | holds | flat timing meets setup and hold at SS and FF in both modes | `make check-flat-timing` |
 | SLVT share | at most 25% | top 3.91%, slice 0.02% | `make check-cell-mix` |
 | hold-buffer area | under 10% | top 3.11%, slice 3.28% | `make check-cell-mix` |
-| idle power | at most 15% of full load | 51570dc: 6.1% (1.820 of 30.063 mW) (not finished on c9861e3) | `make check-idle-power` |
+| idle power | at most 15% of full load | 6.1% (1.823 of 30.065 mW) | `make check-idle-power` |
 | static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top VDD 1.98%, VSS 1.94%; slice 0.32% (2.2 mV) | sign-off runs |
 | sustained raster and retire quads a cycle | at least 3.2 | 3.434 and 3.417 | sign-off bench, `+test=workload` |
 | non-colliding retire to grant | 8 cycles | 7 edges; n + 8 with a head check in its issue cycle | sign-off bench, `+test=latency` |
-| cells, whole design | about 94,000 (estimate) | 51570dc: 127,073 standard cells (slice 20,023 each, top 46,981), 99,552 of them RTL logic; c9861e3 top 46,982 (one clock buffer more) | `make plan-cell-table` (the plan, Sizes and margins, Cells as built) |
+| cells, whole design | about 94,000 (estimate) | 127,074 standard cells (slice 20,023 each, top 46,982), 99,553 of them RTL logic | `make plan-cell-table` (the plan, Sizes and margins, Cells as built) |
 | slice outline at 54% | 9,668.4 um2 at most | 9,668.4 um2 (98.328 um square); placed cells and SRAMs 57.4% of the core | slice sign-off, goal `die_area_um2` |
 | scan flush | every chain | 16 of 16 chains at the top, 2 of 2 in the slice | `make check-scan-flush` |
 | four-state reset check | no unknown control output | none, ready 133 cycles after release | `make check-four-state` |
 | bench, mutants, coverage | all pass; 85% / 70%; 90% | 15 of 15 at both levels; mutants 27 of 30 and control 20 of 20 at both; lines 99.51% / 99.85%, branches 99.08% / 99.51% (slice / top) | sign-off runs |
-| sign-off | SIGNOFF PASS with `--release` | slice PASS (28 checks), and PASS with `--release` (29); top FAIL, 28 passed, `clocks` failed; top `--release` not run | recorded in `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS with `--release` | slice PASS (28 checks), PASS with `--release` (29); top PASS (29 checks), PASS with `--release` (30) | recorded in `runs/signoff.csv` |
 
-Figures on paths through the SRAMs rest on their typical-only timing view
-and are estimates. The history of earlier runs is in `runs/history.rst`,
-the run table in `runs/runs.csv` and the records in `runs/`.
+Figures on paths through the SRAMs (the top's worst hold among them) and
+the power figures rest on the SRAMs' typical-only timing view and are
+estimates. The history of earlier runs is in `runs/history.rst`, the run
+table in `runs/runs.csv` and the records in `runs/`.
 
 ## Closed and open
 
@@ -67,49 +59,34 @@ model and the Murphi models, the RTL at full size, the bench with bounds on
 the two timings that the specification left free (the clock gates close
 at edge max(V + 18, T + 16) after the last grant, and a retire that meets a
 head check is granted by n + 8) and a check on the last grant credit,
-constraints of both modes, sixteen scan chains, both levels through GDS,
-the slice's sign-off and release run on the rebuild, flat timing at SS and
-FF in both modes with the hold at FF met (the ECO's route clean, in eight
-passes on 51570dc and eleven on c9861e3), the H-tree on M6 and M7, and the
-own checks of clock, cell mix, scan flush and the four-state reset passing
-on the rebuild of c9861e3; idle power, the floorplan rules and the cell
-table passed on the rebuild of 51570dc.
+constraints of both modes, sixteen scan chains, both levels through GDS
+and the hand-off views, flat timing at SS and FF in both modes, the
+H-tree on M6 and M7, the clock slew at TT (third attempt, a buffer half way
+along the always-on branch, `runs/top_clock_slew.rst`), and release 1.0:
+both levels signed off with and without the release bars and every own
+check passing on one clean build of f8bf0aa.
 
 Open:
 
-- Release 1.0: the top fails the specification's clock slew at TT, by
-  0.6 to 1.6 ps at one or two always-on flops on one leaf net of the
-  clock tree, whose long branch the hold ECO routes again.
-  1. An ECO stage on the filled database (de51d61) did not converge in
-     its route (11,779 and 11,736 violations in its first two passes) and
-     was taken out.
-  2. A buffer at the far pins, placed in the fill stage ahead of the hold
-     ECO's route (e733e77, built at c9861e3): the two flops it drove
-     passed, and the next flop on the branch read 61.6 ps.
-  3. A buffer half way along the branch, driving every pin nearer to it
-     than to the driver (45cfbdf): the placement estimate gives 19.7 to
-     21.5 ps at the three flops. Its fill stage and sign-off were running
-     on the build folder of c9861e3 when this was written.
-
-  So the top is not signed off, the top's release run has not run, and
-  there is no `v1.0` tag (`runs/top_clock_slew.rst`,
-  `runs/release_1_0.rst`).
 - The ECO's route is not faster when it keeps the untouched wires. One
   router pass over the slice's finished, unchanged route, in a session of
   its own, took 94% of the time of the first pass that routed it from
   nothing, and read 262 spacing markers that the route stage's last pass
   had not (`runs/eco_route_reload.rst`): each pass checks the whole die,
-  so the ECO's time follows its passes, not the nets it routes again.
-  Hold repair ahead of the detailed route with the margin that extraction
-  takes, so that the ECO has little or nothing to route, is the way left;
-  it was not built. A repair of the last route markers on the filled
-  database stopped at a pin without access point and was taken out
-  (da09fb5, a99794e).
+  so the ECO's time follows its passes, not the nets it routes again. On
+  release 1.0 the top's fill stage took 3,805 s against 3,509 s for its
+  detailed route. Hold repair ahead of the detailed route with the margin
+  that extraction takes, so that the ECO has little or nothing to route,
+  is the way left; it was not built. A repair of the last route markers
+  on the filled database stopped at a pin without access point and was
+  taken out (da09fb5, a99794e).
 - The top's own logic is about three times the plan's estimate, so the
   spine is 43.20 um wide and the die 250.56 um square, not the planned 20
   to 25 um and 230 um.
 - Paths through the SRAMs rest on their typical-only timing view, so their
   figures are estimates.
+- `signoff lock` reads the locked limits from outside the checkout; where
+  they are absent (CI's clean clone) it reports `lock` as not applicable.
 
 ## Tools
 
