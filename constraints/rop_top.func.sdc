@@ -56,5 +56,19 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # rst_n asserts the reset synchronizer asynchronously, so it is bounded to one period instead of timed against clk.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1176
 
+# rst_n also forces the ready and grant valid outputs low directly. It comes
+# from a register of the chip on clk, which is given 200 ps after the clock
+# reference to reach the pin, so these paths get the period less that and
+# less the outputs' own outside delay.
+set reset_gated [get_ports {raster_ready retire*_ready grant*_valid}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated 976
+
+# The synchronized reset also gates those outputs, but it can only fall after
+# rst_n has fallen and forced them low, so the path through the synchronizer
+# to them is false.
+# The synchronizer's two flops are the only registers with an asynchronous reset.
+set reset_sync_out [get_pins -of_objects [get_cells -of_objects [all_registers -async_pins]] -filter "direction == output"]
+set_false_path -setup -from [get_ports rst_n] -through $reset_sync_out -to $reset_gated
+
 # The synchronizer retimes the release, so the raw input needs no hold or removal check.
 set_false_path -hold -from [get_ports rst_n]

@@ -8,6 +8,7 @@ module overlap_queue (
   input  logic [3:0]             rwr_collided,
   input  logic [3:0][31:0]       rwr_data,
   input  logic [3:0][3:0]        rwr_index,
+  input  logic [3:0][7:0]        order_wait,
   output logic [3:0]             col_credit,
 
   // FENCE SETTLES AND MAP SETS
@@ -199,11 +200,13 @@ module overlap_queue (
 
   // APPEND
   // One append a cycle. A candidate is taken round robin over the slices'
-  // report FIFOs together with its slot's tail, and appended from the next
+  // report FIFOs whose head has no older quad of its slot unsettled in
+  // another slice, together with its slot's tail, and appended from the next
   // cycle on. The new tail comes from the SRAM after the old tail's, or the
   // next one round with a free entry, so a busy slot spreads over the pool.
   logic [35:0]  report_head [4];
   logic [3:0]   report_ready;
+  logic [3:0]   report_wait;
   logic         load;
   logic         found;
   logic [1:0]   pick_slice;
@@ -226,7 +229,10 @@ module overlap_queue (
     logic [1:0]       rd_q;
     logic [1:0]       wr_q;
     logic [2:0]       count_q;
+    logic             wait_q;           // the head waits for older quads of its slot
     logic [35:0]      entry;
+    logic [2:0]       stay_index;
+    logic [2:0]       next_index;
     logic             push;
     logic             pull;
 
@@ -234,8 +240,13 @@ module overlap_queue (
     assign report_head[s]  = {1'b0, entry[34:20], 1'(s >> 1), entry[18:17], 1'(s & 1), entry[15:0]};
     assign report_ready[s] = count_q != 3'd0;
     assign report_count[s] = count_q;
+    assign report_wait[s]  = wait_q;
     assign push = rwr_valid[s] && rwr_collided[s];
     assign pull = load && (pick_slice == 2'(s));
+
+    // Fence entry of the head in the next cycle, without and with a pull
+    assign stay_index = (count_q != 3'd0) ? entry[34:32] : report_index[s][2:0];
+    assign next_index = (count_q >= 3'd2) ? entry_q[rd_q + 2'd1][34:32] : report_index[s][2:0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -243,6 +254,7 @@ module overlap_queue (
         rd_q            <= '0;
         wr_q            <= '0;
         count_q         <= '0;
+        wait_q          <= 1'b1;
         col_credit_q[s] <= 1'b0;
       end else begin
         if (push) begin
@@ -253,6 +265,7 @@ module overlap_queue (
           rd_q <= rd_q + 2'd1;
         end
         count_q         <= count_q + 3'(push) - 3'(pull);
+        wait_q          <= pull ? order_wait[s][next_index] : order_wait[s][stay_index];
         col_credit_q[s] <= pull;
       end
     end
@@ -264,7 +277,7 @@ module overlap_queue (
     for (int k = 1; k <= 4; k++) begin
       logic [1:0] s;
       s = append_last_q + 2'(k);
-      if (!found && report_ready[s]) begin
+      if (!found && report_ready[s] && !report_wait[s]) begin
         found      = 1'b1;
         pick_slice = s;
       end

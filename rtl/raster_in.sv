@@ -29,6 +29,7 @@ module raster_in (
   output logic [3:0][3:0]       rwr_index,
   input  logic [3:0]            settle_valid,
   input  logic [3:0][3:0]       settle_index,
+  output logic [3:0][7:0]       order_wait,     // per fence entry, next cycle's wait for older quads of its slot
 
   // FENCE PROBES AND RE-INJECTIONS, ONE PER SLICE
   input  logic [3:0]            probe_valid,
@@ -83,6 +84,7 @@ module raster_in (
   // Crossbar
   logic [3:0]    ras_valid_q;
   logic [31:0]   ras_data_q [4];
+  logic [1:0]    ras_lane_q [4];
   logic [3:0]    ras_credit_q [4];
   logic [3:0]    fence_count_q [4];
   logic [3:0]    slice_open_q;          // a crossbar credit and a free fence entry
@@ -578,6 +580,76 @@ module raster_in (
     end
   end
 
+  // RASTER ORDER ACROSS SLICES
+  // A collided quad is appended only once every older quad of its slot in
+  // the other slices has settled, so that each overlap queue keeps the raster
+  // order. The older quads are found in the cycle after issue from the
+  // crossbar register, kept per entry as a vector over the other slices'
+  // entries, and dropped from it as they settle.
+  logic [3:0][FENCE_DEPTH-1:0] older_q [4][FENCE_DEPTH];
+  logic [FENCE_DEPTH-1:0]      older_known_q [4];
+  logic [3:0][FENCE_DEPTH-1:0] unsettled;
+  logic [3:0][FENCE_DEPTH-1:0] older_row [4];
+  logic [FenceBits-1:0]        last_entry [4];
+  logic [3:0][FENCE_DEPTH-1:0] older_next [4][FENCE_DEPTH];
+  logic [FENCE_DEPTH-1:0]      known_next [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      last_entry[s] = fence_tail_q[s] - FenceBits'(1);
+      for (int e = 0; e < FENCE_DEPTH; e++) begin
+        logic settling;
+        settling        = rwr_valid[s] && !rwr_collided[s] && (report_q[s] == FenceBits'(e));
+        unsettled[s][e] = fence_valid_q[s][e] && !fence_settled_q[s][e] && !settling;
+      end
+    end
+
+    // Quads of other slices issued in the same cycle are older only in an earlier lane.
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        for (int e = 0; e < FENCE_DEPTH; e++) begin
+          logic same_issue;
+          logic later_lane;
+          same_issue = ras_valid_q[t] && (last_entry[t] == FenceBits'(e));
+          later_lane = same_issue && (ras_lane_q[t] > ras_lane_q[s]);
+          older_row[s][t][e] = (t != s) && unsettled[t][e] && !later_lane
+                               && (fence_data_q[t][e][25:20] == ras_data_q[s][27:22]);
+        end
+      end
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      for (int e = 0; e < FENCE_DEPTH; e++) begin
+        logic written;
+        logic freed;
+        written = ras_valid_q[s] && (last_entry[s] == FenceBits'(e));
+        freed   = ((free_count[s] != 2'd0) && (fence_head_q[s] == FenceBits'(e)))
+                  || ((free_count[s] == 2'd2) && (fence_head_q[s] + FenceBits'(1) == FenceBits'(e)));
+        older_next[s][e]    = written ? older_row[s] : (older_q[s][e] & unsettled);
+        known_next[s][e]    = written || (older_known_q[s][e] && !freed);
+        order_wait[s][e]    = !known_next[s][e] || (older_next[s][e] != '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        older_known_q[s] <= '0;
+        for (int e = 0; e < FENCE_DEPTH; e++) begin
+          older_q[s][e] <= '0;
+        end
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        older_known_q[s] <= known_next[s];
+        for (int e = 0; e < FENCE_DEPTH; e++) begin
+          older_q[s][e] <= older_next[s][e];
+        end
+      end
+    end
+  end
+
   // CROSSBAR AND STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -585,6 +657,7 @@ module raster_in (
       slice_open_q <= '1;
       for (int s = 0; s < 4; s++) begin
         ras_data_q[s]    <= '0;
+        ras_lane_q[s]    <= '0;
         ras_credit_q[s]  <= 4'(RAS_CREDITS);
         fence_count_q[s] <= '0;
       end
@@ -605,6 +678,7 @@ module raster_in (
         ras_valid_q[s] <= issue[s];
         if (issue[s]) begin
           ras_data_q[s] <= issue_word[s];
+          ras_lane_q[s] <= issue_lane[s];
         end
         credit_next = ras_credit_q[s] - 4'(issue[s]) + 4'(ras_credit[s]);
         count_next  = fence_count_q[s] + 4'(issue[s]) - 4'(free_count[s]);

@@ -84,17 +84,20 @@ module rop_top (
 
   // PORT GATING
   // No port may take a transfer at or after the edge where reset lands, nor
-  // while its clock is stopped.
-  assign raster_ready  = raster_ready_q & rst_sync_n & gate_open;
-  assign retire0_ready = retire_ready_q[0] & rst_sync_n & gate_open;
-  assign retire1_ready = retire_ready_q[1] & rst_sync_n & gate_open;
-  assign retire2_ready = retire_ready_q[2] & rst_sync_n & gate_open;
-  assign retire3_ready = retire_ready_q[3] & rst_sync_n & gate_open;
+  // while its clock is stopped. rst_n gates the ready and grant valid outputs
+  // directly, so that its fall reaches them without passing the synchronizer
+  // and its reset network, and the synchronized reset keeps them low until
+  // the release.
+  assign raster_ready  = raster_ready_q & rst_n & rst_sync_n & gate_open;
+  assign retire0_ready = retire_ready_q[0] & rst_n & rst_sync_n & gate_open;
+  assign retire1_ready = retire_ready_q[1] & rst_n & rst_sync_n & gate_open;
+  assign retire2_ready = retire_ready_q[2] & rst_n & rst_sync_n & gate_open;
+  assign retire3_ready = retire_ready_q[3] & rst_n & rst_sync_n & gate_open;
 
-  assign grant0_valid = grant_valid[0];
-  assign grant1_valid = grant_valid[1];
-  assign grant2_valid = grant_valid[2];
-  assign grant3_valid = grant_valid[3];
+  assign grant0_valid = grant_valid[0] & rst_n;
+  assign grant1_valid = grant_valid[1] & rst_n;
+  assign grant2_valid = grant_valid[2] & rst_n;
+  assign grant3_valid = grant_valid[3] & rst_n;
   assign grant0_data  = grant_data[0];
   assign grant1_data  = grant_data[1];
   assign grant2_data  = grant_data[2];
@@ -335,6 +338,7 @@ module rop_top (
   logic              next_second;
   logic              next_known;
   logic [3:0][3:0]   rwr_index;
+  logic [3:0][7:0]   order_wait;
   logic [3:0]        settle_valid;
   logic [3:0][3:0]   settle_index;
   logic [3:0]        probe_valid;
@@ -371,6 +375,7 @@ module rop_top (
     .rwr_valid       (rwr_arm_valid_q),
     .rwr_collided    (rwr_arm_collided_q),
     .rwr_index       (rwr_index),
+    .order_wait      (order_wait),
     .settle_valid    (settle_valid),
     .settle_index    (settle_index),
     .probe_valid     (probe_valid),
@@ -524,6 +529,7 @@ module rop_top (
     .rwr_collided     (rwr_arm_collided_q),
     .rwr_data         (rwr_arm_data_q),
     .rwr_index        (rwr_index),
+    .order_wait       (order_wait),
     .col_credit       (col_credit),
     .settle_valid     (settle_valid),
     .settle_index     (settle_index),
