@@ -355,7 +355,7 @@ runs from one slice straight into another.
      -
    * - Minimum input delay
      - 0 ps
-     - -70 ps, not yet in the SDC
+     - 0 ps, the rest repaired in the top
    * - Minimum output delay
      - 0 ps
      - 0 ps
@@ -365,7 +365,10 @@ register's clock to output (120 ps), up to 50 um of wire with a buffer
 (60 ps), the late and early derates on the tree below the root (45 ps) and
 the tap spread (15 ps). The slice signs off against this budget alone
 (setup +15.8 ps at SS, hold +6.4 ps at FF, release 1.0 and the builds
-before it).
+before it). The early side of the tree below the root and the tap spread
+are not in its minimum delays. Hold on the paths into and out of the slices
+is repaired in the top, by its hold repair at global route and in its ECO,
+so the slice is the same in all four places.
 
 Flat timing checks the budget's assumptions. ``make check-flat-timing``
 (``scripts/flat_timing.tcl``) links the top's netlist to four copies of the

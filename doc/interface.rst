@@ -34,7 +34,9 @@ Ports
      - in
      - 1
      - south
-     - Scan shift enable, holds every clock gate open
+     - Scan shift enable, holds every clock gate open. Held at 0 in
+       functional operation. Shift replaces the state of every flop in the
+       scan chains, so a reset must follow it
    * - ``scan_in[15:0]``
      - in
      - 16
@@ -382,18 +384,31 @@ Throughput
      - One grant a cycle on each of the four ports
 
 Each slice takes one raster quad and one retire a cycle. The unit buffers
-up to three raster beats. Lanes are issued in
-order, and a beat whose quad lanes repeat a slice takes more than one cycle.
-Four lanes in random slices give about 1.8 quads a cycle. The four quads of a
-2x2 quad block (8x8 pixels) fall in the four slices, and the rasterizer is
-expected to send them in one beat.
+up to three raster beats. Lanes are issued in order, and a beat whose quad
+lanes repeat a slice takes more than one cycle. Four lanes in random slices
+give about 1.8 quads a cycle. The four quads of a 2x2 quad block (8x8
+pixels) fall in the four slices, and the rasterizer is expected to send them
+in one beat. A lane whose slot an older lane of its beat claims issues in
+the next cycle, so a 2x2 block in a new tile takes two cycles.
 
 The unit sustains at least 3.2 raster quads and 3.2 retires a cycle, a
 figure stated for ``HOLD_DEPTH`` = 32 and kept at the built depth of 48.
-The workload is beats of 2x2 quad blocks over many tiles
-with light overlap, retires in shuffled order spread over the four ports, and
-``grantK_ready`` held high. Configuration lanes, map row clears, tile slot
-conflicts and the raster stalls of Where requests meet lower the raster rate.
+The rate is measured by ``+test=workload`` over 4,000 cycles after 800
+cycles of warm-up, with this traffic:
+
+* A screen of 32x32 tiles is swept in 4x4 quad blocks. Each block is drawn
+  as one to four primitives, whose quads are sent 2x2 block by 2x2 block,
+  and a beat ends before a second quad of one slice.
+* 10% of quads have partial coverage and 5% are left out.
+* After 3% of blocks, a primitive of 1x1 to 2x2 quads is drawn over one of
+  the last six blocks.
+* Each quad retires 24 to 200 cycles after its acceptance (2% of quads one
+  cycle after), on a random one of the four ports, so retires come in
+  random order.
+* Each ``grantK_ready`` is low in 2% of cycles.
+
+Configuration lanes, map row clears, tile slot conflicts and the raster
+stalls of Where requests meet lower the raster rate.
 
 .. list-table:: Workload runs (``+test=workload``)
    :header-rows: 1

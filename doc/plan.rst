@@ -494,7 +494,8 @@ output registers, and the ring has one register per hop.
      - One result per check, in check order
    * - ``rwr_valid``, ``rwr_collided``, ``rwr_data[31:0]``
      - out
-     - One raster result per quad, in raster order
+     - One raster result per quad, in raster order, the quad in raster lane
+       format
    * - ``col_credit``
      - in
      - One per collision report taken by the top (4 entries)
@@ -656,7 +657,8 @@ testbench checks them.
      - Bound
      - Checked by
    * - Gates closing after the last grant, nothing else in flight
-     - Edge max(V + 18, T + 16), exactly
+     - Edge max(V + 18, T + 16), exactly. A map-path grant that waited in
+       its port FIFO closes them at T + 16
      - ``+test=idle``
    * - Gates closing after any grant transfer or port valid
      - Not before edge T + 16 or L + 17
@@ -754,8 +756,9 @@ spine tap is then balanced so that the gated registers, the ungated ones and
 the always-on group arrive together, and each slice branch gets the same
 delay below its tap so that the slices' registers meet the spine's mean.
 
-The H-tree was planned on M6 and M7. Holding the clock nets to those layers
-left the top's global route overflowing, so it routes on M2 to M7 for now.
+On release 1.0 the H-tree's 18 nets have 286.1 um of wire on M6 and
+292.6 um on M7, and use other layers only within 1.5 um of their pins
+(15.7 um in all, ``make check-floorplan-top``).
 
 The always-on group hangs below the spine tap at the same depth as the other
 registers, because it samples the port valids and must meet the port budgets
@@ -766,10 +769,11 @@ nothing busy (every unit's ``busy``, grant FIFOs empty) and every sweep
 done. It resets to open. The enable register is ANDed into each ready output
 and holds it low while the clock is stopped.
 
-The idle-power check (a run of the workload bench on the netlists, cut into
-its workload and idle windows, commit 178471f) gives slice 0 an idle power
-of 0.120 mW, 3.5% of its 3.477 mW under the workload, against 15% allowed.
-The top is not yet in that figure.
+The idle-power check (``make check-idle-power``, a run of the workload
+bench on both levels' netlists, cut into its workload and idle windows)
+gives the standard cells of the whole block an idle power of 1.823 mW on
+release 1.0. That is 6.1% of their 30.065 mW under the workload, against 15%
+allowed.
 
 The reset synchronizer has the only flops without scan, written as a
 behavioural asynchronous-assert flop pair in its wrapper. The spine and each
@@ -779,8 +783,8 @@ ungated clock, so all of them leave reset on the same edge.
 Hold on spine-to-slice and ring paths must meet 5% OCV on the part of the
 tree below the root, which is not shared between launch and capture. We keep
 the taps equal, put the spine's registers at the same depth as the slices',
-and repair the rest with delay cells on the capture side of the slice inputs
-(see Slice budget).
+and repair the rest with hold buffers in the top, at its global route and in
+its ECO (see Slice budget).
 
 The design has full scan. ASAP7 has no scan flop with an asynchronous reset,
 which is why the flops use a synchronous one. Chains are stitched by location,
@@ -795,9 +799,9 @@ and the top has sixteen of them, each under 2,000 flops:
   ``scan_in[8+j]`` to ``scan_out[8+j]``. ``scan_out[15:8]`` is tied low in
   the RTL and connected by the flow's stitching.
 
-The scan-flush check shifts through every chain traced from its
-``scan_out`` port. It was last run on the earlier eight-chain stitching, in
-which each top chain continued a slice chain (commit f71381c).
+The scan-flush check (``make check-scan-flush``) shifts through every chain
+traced from its ``scan_out`` port. On release 1.0 it passes on all 16
+chains at the top and both chains of the slice.
 
 Sizes and margins
 =================
@@ -979,8 +983,10 @@ bank's clock pin and capture at another's or at a bypass register. The skew
 between those clock pins counts against the 210 ps left, and the slice's
 clock tree must keep the banks' pins close.
 
-.. pending: routed slack of the tag loop at SS and FF from the slice's
-   detailed route
+The routed slice meets setup at SS by 15.8 ps and hold at FF by 6.4 ps
+in both modes (slice sign-off, release 1.0), and the tag loop is among the
+paths timed. These paths start and end at SRAM pins, so their slack rests
+on the SRAM's typical-only view and is an estimate.
 
 Port budgets
 ------------
@@ -1031,7 +1037,7 @@ register, the wire to the slice pin and the skew between the taps.
    * - Inside at each end, 1,176 - 300 - 35
      - 841 ps
    * - Minimum input delay
-     - -70 ps
+     - 0 ps
    * - Minimum output delay
      - 0 ps
 
@@ -1042,17 +1048,19 @@ tap spread that is 240 ps, within 300 ps. Inside, a slice input is a buffer
 and a register and a slice output a register driving its pin, far below
 841 ps.
 
-The minimum input delay puts the hold repair for the spine-to-slice and ring
-paths inside the slice, on the capture side, the same in all four places.
-The same derates on the tree below the root give 45 ps, the tap spread adds
-15 ps and the hold uncertainty 8 ps, 68 ps in all.
+The slice constraints set 300 ps of input and output delay and minimum
+delays of 0, all counted from the mean clock arrival. The slice's own hold
+repair therefore treats an input as changing no earlier than that arrival.
+For hold, the early side of the tree below the root (about 45 ps of
+derates) and the 15 ps tap spread are not in the slice budget. Hold on the
+paths into and out of the slices is repaired in the top instead. The top's
+hold repair, at its global route and in its ECO, times each slice through
+its timing view and puts hold buffers in the top's own logic, so the slice
+is the same in all four places.
 
-The slice constraints set 300 ps of input and output delay, counted from
-the mean clock arrival, with minimum delays of 0. The -70 ps minimum input
-delay derived above is not yet in them.
-
-.. pending: minimum input delay of the slice budget from the insertion below
-   the root in the first top clock tree
+Flat timing with extracted parasitics times every path across a slice
+boundary in its own place. On release 1.0 it meets hold at SS and FF in
+both modes in all four places (``make check-flat-timing``).
 
 Clock insertion
 ---------------
@@ -1062,7 +1070,9 @@ skew within 100 ps. We plan about 250 ps for the H-tree, a trunk of about
 110 um and a branch of about 70 um on M6 and M7, and about 345 ps below each
 tap. The five taps must arrive within 15 ps of each other at SS and FF.
 
-.. pending: insertion, skew and tap spread from the H-tree script
+On release 1.0 the insertion is 503.0 ps at SS and 325.1 ps at FF, the
+skew 88.8 and 65.4 ps and the tap spread 7.2 and 3.1 ps
+(``make check-clock``).
 
 IR split and bump pitch
 -----------------------
@@ -1098,7 +1108,9 @@ pad, which spreads the current where it enters the mesh. On a 230 um die a
 40 um pitch gives six by six bump sites, 18 for each net, about 9.3 mA
 each.
 
-.. pending: power grid run with its drop figures for both levels
+The sign-off runs of release 1.0 give a worst static drop of 0.32%
+(2.2 mV) in the slice, from its pins, and at the top VDD 1.98% (13.9 mV)
+and VSS 1.94% (13.6 mV), both within their shares.
 
 Queues and buffers
 ------------------
