@@ -39,7 +39,7 @@ RTL was frozen at 6d70395, with one change since (436557a,
 | idle power | at most 15% of full load | 6.1% (1.823 of 30.065 mW) | `make check-idle-power` |
 | static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top VDD 1.98%, VSS 1.94%; slice 0.32% (2.2 mV) | sign-off runs |
 | sustained raster and retire quads a cycle | at least 3.2 | 3.434 and 3.417 | sign-off bench, `+test=workload` |
-| non-colliding retire to grant | 8 cycles | 7 edges; n + 8 with a head check in its issue cycle | sign-off bench, `+test=latency` |
+| non-colliding retire to grant | 8 cycles | 7 edges; with a head check in its issue cycle, n + 8, or n + 9 when the check releases a quad | sign-off bench, `+test=latency` |
 | cells, whole design | about 94,000 (estimate) | 127,074 standard cells (slice 20,023 each, top 46,982), 99,553 of them RTL logic | `make plan-cell-table` (the plan, Sizes and margins, Cells as built) |
 | slice outline at 54% | 9,668.4 um2 at most | 9,668.4 um2 (98.328 um square); placed cells and SRAMs 57.4% of the core | slice sign-off, goal `die_area_um2` |
 | scan flush | every chain | 16 of 16 chains at the top, 2 of 2 in the slice | `make check-scan-flush` |
@@ -57,8 +57,10 @@ table in `runs/runs.csv` and the records in `runs/`.
 Closed: the specification and interface, the review tables, the reference
 model and the Murphi models, the RTL at full size, the bench with bounds on
 the two timings that the specification left free (the clock gates close
-at edge max(V + 18, T + 16) after the last grant, and a retire that meets a
-head check is granted by n + 8) and a check on the last grant credit,
+at edge max(V + 18, T + 16) after the last grant, or T + 16 after a
+map-path grant that waited in its port FIFO, and a retire that meets a head
+check is granted by n + 8, or n + 9 when the check releases a quad) and a
+check on the last grant credit,
 constraints of both modes, sixteen scan chains, both levels through GDS
 and the hand-off views, flat timing at SS and FF in both modes, the
 H-tree on M6 and M7, the clock slew at TT (third attempt, a buffer half way
