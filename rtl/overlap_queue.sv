@@ -9,6 +9,9 @@ module overlap_queue (
   input  logic [3:0][31:0]       rwr_data,
   input  logic [3:0][3:0]        rwr_index,
   input  logic [3:0][7:0]        order_wait,
+  output logic                   order_cand_valid,
+  output logic [1:0]             order_cand_slice,
+  output logic [2:0]             order_cand_index,
   output logic [3:0]             col_credit,
 
   // FENCE SETTLES AND MAP SETS
@@ -320,6 +323,12 @@ module overlap_queue (
     append = cand_valid_q && alloc_found && map_set_ready
              && !(ld_q && ld_pop_q && (ld_ptr_q[8:7] == append_tail[8:7]));
   end
+
+  // The candidate is appended before any later pick, so quads that wait for
+  // it may be picked from the next cycle on.
+  assign order_cand_valid = cand_valid_q;
+  assign order_cand_slice = cand_slice_q;
+  assign order_cand_index = cand_report_q[34:32];
 
   assign map_set_valid = append;
   assign map_set_tag   = append_report[11:0];

@@ -30,6 +30,9 @@ module raster_in (
   input  logic [3:0]            settle_valid,
   input  logic [3:0][3:0]       settle_index,
   output logic [3:0][7:0]       order_wait,     // per fence entry, next cycle's wait for older quads of its slot
+  input  logic                  order_cand_valid,
+  input  logic [1:0]            order_cand_slice,
+  input  logic [2:0]            order_cand_index,
 
   // FENCE PROBES AND RE-INJECTIONS, ONE PER SLICE
   input  logic [3:0]            probe_valid,
@@ -585,7 +588,8 @@ module raster_in (
   // the other slices has settled, so that each overlap queue keeps the raster
   // order. The older quads are found in the cycle after issue from the
   // crossbar register, kept per entry as a vector over the other slices'
-  // entries, and dropped from it as they settle.
+  // entries, and dropped from it once they settle or are picked for their
+  // append.
   logic [3:0][FENCE_DEPTH-1:0] older_q [4][FENCE_DEPTH];
   logic [FENCE_DEPTH-1:0]      older_known_q [4];
   logic [3:0][FENCE_DEPTH-1:0] unsettled;
@@ -599,8 +603,10 @@ module raster_in (
       last_entry[s] = fence_tail_q[s] - FenceBits'(1);
       for (int e = 0; e < FENCE_DEPTH; e++) begin
         logic settling;
+        logic picked;
         settling        = rwr_valid[s] && !rwr_collided[s] && (report_q[s] == FenceBits'(e));
-        unsettled[s][e] = fence_valid_q[s][e] && !fence_settled_q[s][e] && !settling;
+        picked          = order_cand_valid && (order_cand_slice == 2'(s)) && (order_cand_index == FenceBits'(e));
+        unsettled[s][e] = fence_valid_q[s][e] && !fence_settled_q[s][e] && !settling && !picked;
       end
     end
 

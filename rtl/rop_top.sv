@@ -339,6 +339,9 @@ module rop_top (
   logic              next_known;
   logic [3:0][3:0]   rwr_index;
   logic [3:0][7:0]   order_wait;
+  logic              order_cand_valid;
+  logic [1:0]        order_cand_slice;
+  logic [2:0]        order_cand_index;
   logic [3:0]        settle_valid;
   logic [3:0][3:0]   settle_index;
   logic [3:0]        probe_valid;
@@ -376,6 +379,9 @@ module rop_top (
     .rwr_collided    (rwr_arm_collided_q),
     .rwr_index       (rwr_index),
     .order_wait      (order_wait),
+    .order_cand_valid (order_cand_valid),
+    .order_cand_slice (order_cand_slice),
+    .order_cand_index (order_cand_index),
     .settle_valid    (settle_valid),
     .settle_index    (settle_index),
     .probe_valid     (probe_valid),
@@ -530,6 +536,9 @@ module rop_top (
     .rwr_data         (rwr_arm_data_q),
     .rwr_index        (rwr_index),
     .order_wait       (order_wait),
+    .order_cand_valid (order_cand_valid),
+    .order_cand_slice (order_cand_slice),
+    .order_cand_index (order_cand_index),
     .col_credit       (col_credit),
     .settle_valid     (settle_valid),
     .settle_index     (settle_index),
