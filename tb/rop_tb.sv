@@ -10,6 +10,7 @@ module rop_tb;
   localparam int WHEEL = 1024;
   localparam int MAX_ERRORS = 5;
   localparam int CLAIM_SPAN = 40;          // edges for 32 single-quad beats that claim slots, 31 to 32 as built
+  localparam int SETTLE_EDGES [2] = '{14, 15}; // raster to grant of a lone early retire, as built; [1] after reset
 
   typedef enum byte {
     PENDING,                               // in the raster lane queue
@@ -607,6 +608,30 @@ module rop_tb;
       last_granted = at_edge;
   endfunction
 
+  // OUTPUTS IN RESET
+  // The reset paths from rst_n through the synchronizer to these outputs are false in the
+  // constraints, since rst_n alone must hold the outputs low. Checked just after every fall
+  // of rst_n, after every edge while it is low, and in mid-cycle.
+  function automatic void expect_reset_outputs(string when);
+    if (raster_ready || retire_ready != 0 || grant_valid != 0)
+      fail($sformatf("rst_n low, %s: raster_ready %b, retire_ready %04b, grant_valid %04b", when, raster_ready,
+                     retire_ready, grant_valid));
+  endfunction
+
+  always @(negedge rst_n) begin
+    #(period_ns * 0.01);
+    if (!rst_n)
+      expect_reset_outputs("just after its fall");
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      #(period_ns * 0.01);
+      if (!rst_n)
+        expect_reset_outputs("just after an edge");
+    end
+  end
+
   // SAMPLE, A QUARTER CYCLE BEFORE THE EDGE
   // The transfers found here take place at the coming edge, numbered cycle + 1.
   function automatic void schedule_retire(int id, longint at_edge);
@@ -623,9 +648,7 @@ module rop_tb;
     int model_id;
 
     if (!rst_n) begin
-      if (cycle > 1 && (raster_ready || retire_ready != 0 || grant_valid != 0))
-        fail($sformatf("ready %b%04b or grant_valid %04b while rst_n is low", raster_ready, retire_ready,
-                       grant_valid));
+      expect_reset_outputs("in mid-cycle");
       gates_open = 0;
       return;
     end
@@ -1484,6 +1507,36 @@ module rop_tb;
   endtask
 
   // EIGHT-CYCLE BOUND
+  // A quad retired within a few edges of its raster transfer is held in the raster fence
+  // until its quad settles, so its grant comes a fixed number of edges after the transfer,
+  // or GRANT_BOUND edges after the retire where that is later.
+  function automatic int settle_bound(int distance, bit first);
+    int bound = SETTLE_EDGES[first] - distance;
+    return bound > GRANT_BOUND ? bound : GRANT_BOUND;
+  endfunction
+
+  // One quad alone on an idle unit, in the given lane of its beat, retired the given number
+  // of edges after its raster transfer.
+  task automatic settle_round(int tile, int slice, int index, int lane, bit [3:0] cov, int distance, int port,
+                              bit first, output int latency);
+    int id;
+    int s;
+
+    for (int k = 0; k < lane; k++)
+      push_lane('0);
+    id = add(tile, quad_in_slice(slice, index), cov, new_tag());
+    s = id & (RING - 1);
+    push_beat_break();
+    wait_accepted(id, 100);
+    wait_cycles(distance - 1);
+    retire(id, port, settle_bound(distance, first));
+    wait_granted(id, 100);
+    if (quad_retire[s] - quad_accept[s] != distance)
+      fail($sformatf("%s retired %0d edges after its raster transfer, meant %0d", name_of(id),
+                     quad_retire[s] - quad_accept[s], distance));
+    latency = latency_of(id);
+  endtask
+
   task automatic test_latency();
     int id;
     int group [4];
@@ -1550,17 +1603,38 @@ module rop_tb;
       wait_granted(id, 100);
     end
 
-    // retire one cycle after acceptance: no bound, the latency is reported
-    for (int round = 0; round < 4; round++) begin
-      id = add(340, quad_in_slice(round, 9), 4'hf, new_tag());
-      retire(id, round);
-      wait_granted(id, 100);
-      $display("retire one cycle after acceptance: grant transferred %0d edges after the retire",
-               quad_grant[id & (RING - 1)] - quad_retire[id & (RING - 1)]);
+    // retires 1 to 12 edges after the raster transfer, from open and from closed gates
+    grant_low_pct = 0;
+    for (int d = 1; d <= 12; d++) begin
+      int worst = 0;
+      for (int k = 0; k < 16; k++) begin
+        int latency;
+        if (k % 8 == 0)
+          next_row();
+        wait_cycles(k % 4 == 3 ? 30 : 4 * (k % 4));
+        settle_round(340 + k % 2, k % 4, (d + k) % 16, k / 4, 4'((5 * k + d) % 15 + 1), d, (k + d) % 4, 0, latency);
+        if (latency > worst)
+          worst = latency;
+      end
+      $display("retire %0d edges after its raster transfer: grant at most %0d edges after the retire", d, worst);
+    end
+
+    // the first quad after a reset
+    for (int d = 1; d <= 7; d++) begin
+      int worst = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        int latency;
+        reset_and_wait_ready();
+        wait_cycles(slice % 2 ? 30 : 0);
+        settle_round(344, slice, d, 3 - slice, 4'hf, d, slice, 1, latency);
+        if (latency > worst)
+          worst = latency;
+      end
+      $display("first quad after a reset, retire %0d edges after the raster transfer: grant at most %0d edges after it",
+               d, worst);
     end
 
     // a head check of the same slice in the retire's issue cycle
-    grant_low_pct = 0;
     for (int releasing = 0; releasing < 2; releasing++) begin
       string kind = releasing ? "releasing a quad" : "granting nothing";
       int worst = 0;
@@ -2550,6 +2624,85 @@ module rop_tb;
     $display("scenario claim stream done");
   endtask
 
+  // Returns in the cycle from which a valid driven next transfers at the given edge. From
+  // closed gates that takes one edge more.
+  task automatic wait_for_edge(longint target);
+    while (cycle < target - 3 || (cycle == target - 3 && raster_ready))
+      @(tick);
+  endtask
+
+  function automatic void expect_transfer(int id, longint transfer, longint target);
+    if (transfer != target)
+      fail($sformatf("stimulus: %s transferred at edge %0d, meant %0d", name_of(id), transfer, target));
+  endfunction
+
+  // Owners O_E (slice 0) and O_L (slice 1) on tile 5, then E and L colliding with them at
+  // A + 65, in one beat or with E alone in its beat. The reset comes first so that no earlier
+  // collision report has moved the append pointer. O_L retires 300 edges after O_E. E waits
+  // only for O_E, so with L in its beat it must be granted as soon after its retire as alone.
+  task automatic order_round(bit one_beat, output int latency);
+    int owner_early;
+    int owner_late;
+    int early;
+    int late;
+    longint a;
+    string beats;
+
+    reset_and_wait_ready();
+    owner_early = add(5, 0, 4'hf, 12'd100);
+    wait_accepted(owner_early, 100);
+    a = quad_accept[owner_early & (RING - 1)];
+    wait_for_edge(a + 2);
+    owner_late = add(5, 1, 4'hf, 12'd101);
+    wait_for_edge(a + 65);
+    early = add(5, 0, 4'hf, 12'd102);
+    if (!one_beat)
+      push_beat_break();
+    late = add(5, 1, 4'hf, 12'd103);
+    tag_next = 12'd104;
+
+    wait_for_edge(a + 168);
+    retire(owner_early, 0);
+    wait_for_edge(a + 170);
+    retire(early, 2);
+    wait_for_edge(a + 468);
+    retire(owner_late, 1);
+    wait_for_edge(a + 470);
+    retire(late, 3);
+    wait_granted(late, 200);
+    settle();
+
+    expect_transfer(owner_late, quad_accept[owner_late & (RING - 1)], a + 2);
+    expect_transfer(early, quad_accept[early & (RING - 1)], a + 65);
+    expect_transfer(late, quad_accept[late & (RING - 1)], a + (one_beat ? 65 : 66));
+    expect_transfer(owner_early, quad_retire[owner_early & (RING - 1)], a + 168);
+    expect_transfer(early, quad_retire[early & (RING - 1)], a + 170);
+    expect_transfer(owner_late, quad_retire[owner_late & (RING - 1)], a + 468);
+    expect_transfer(late, quad_retire[late & (RING - 1)], a + 470);
+    expect_before(owner_early, early);
+    expect_before(owner_late, late);
+    latency = latency_of(early);
+    if (one_beat)
+      beats = "one beat";
+    else
+      beats = "two beats";
+    $display("order, E and L in %s: grants of O_E, E, O_L and L at A + %0d, %0d, %0d and %0d", beats,
+             quad_grant[owner_early & (RING - 1)] - a, quad_grant[early & (RING - 1)] - a,
+             quad_grant[owner_late & (RING - 1)] - a, quad_grant[late & (RING - 1)] - a);
+  endtask
+
+  task automatic scenario_order();
+    int alone;
+    int shared;
+
+    order_round(0, alone);
+    order_round(1, shared);
+    if (shared > alone)
+      fail($sformatf("E granted %0d edges after its retire with L in its beat, %0d with E alone in its beat", shared,
+                     alone));
+    $display("scenario order done");
+  endtask
+
   // +scenario=NAME runs one of them alone.
   task automatic test_directed();
     string only = "";
@@ -2581,6 +2734,7 @@ module rop_tb;
     if (only == "" || only == "stall_behind") scenario_stall_behind();
     if (only == "" || only == "clear_port") scenario_clear_port();
     if (only == "" || only == "claim_stream") scenario_claim_stream();
+    if (only == "" || only == "order") scenario_order();
   endtask
 
   // RANDOM MIX
@@ -2657,9 +2811,6 @@ module rop_tb;
         if (drop_cycle == cycle && !drop_late) begin
           rst_n = 0;
           forget_everything();
-          #(period_ns * 0.01);
-          if (raster_ready || retire_ready != 0 || grant_valid != 0)
-            fail("ready or grant_valid high just after rst_n fell");
         end
         if (release_cycle == cycle) begin
           rst_n = 1;
@@ -2672,9 +2823,6 @@ module rop_tb;
           #(period_ns * 0.15);
           rst_n = 0;
           forget_everything();
-          #(period_ns * 0.01);
-          if (raster_ready || retire_ready != 0 || grant_valid != 0)
-            fail("ready or grant_valid high just after rst_n fell");
         end
       end
       run_test();
