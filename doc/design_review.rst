@@ -10,7 +10,7 @@ of the top-level testbench (``+test=NAME``), directed scenarios run inside
 are named by their run record's title or by the flow stage and commit that
 show the fix. Later changes to
 the architecture were reviewed the same way (Review of the changed
-architecture).
+architecture, Review of the append order across slices).
 
 Findings on the plan
 ====================
@@ -345,6 +345,85 @@ follow. The fixes are in the plan as it now stands.
        Where requests meet).
      - ``+test=backpressure`` checks that the other grant ports go on while
        the held port's retires use one retire port
+
+Review of the append order across slices
+========================================
+
+The overlap queue's appends were changed from a round robin over the
+slices' report FIFOs to an order that keeps every tile's list in raster
+order across slices (the plan, Overlap queue). The change was reviewed in
+the same way, from the requirements and the changed plan alone. Its seven
+findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - An older quad of the slot settles in the cycle in which a new
+       quad's record is formed. If a record bit were dropped only on the
+       settle event, it would stay set for ever, or be cleared by a later
+       quad in the same entry, and the report would wait for ever.
+     - serious
+     - Settles of the forming cycle are left out of the record, and every
+       cycle the record keeps only entries that are still unsettled, so no
+       bit outlives its quad.
+     - No directed case. ``+test=random``, ``+test=overlap`` and
+       ``+test=workload`` on the changed RTL
+   * - A2
+     - Four colliding quads of one 2x2 block in one tile, one per slice,
+       are appended three cycles apart when a report waits for the older
+       quad to settle, and the fence tables free in order, so the raster
+       stream slows.
+     - moderate
+     - The append candidate counts as settled for the order, since it is
+       appended before any later pick, so the appends are two cycles apart.
+     - ``+test=workload``: 3.405 raster and 3.388 retire quads a cycle,
+       3.434 and 3.417 before the change
+   * - A3
+     - A quad held in slice K behind ``grantK_ready`` holds a later
+       colliding quad of its tile in slice J, and the later colliding quads
+       of slice J in other tiles wait behind it in J's report FIFO, so their
+       grants on port J wait for port K.
+     - moderate
+     - None in the design, since the blend unit must take every grant in
+       finite time and the order itself needs the first wait. The coupling
+       is stated (the interface specification, Where requests meet).
+     - Open, no test
+   * - A4
+     - The append settles the fence entry in a fixed two cycles, while a
+       map set waits for a row fill. A retire that finds the entry settled
+       before the set has reached the cached row is granted on the map path.
+     - moderate
+     - The append, the settle and the set happen in one cycle, which waits
+       while the map cannot take the set. This is the design as built, now
+       stated in the plan.
+     - ``+scenario=fill_merge``, ``+scenario=early_report``
+   * - A5
+     - A report that enters an empty FIFO has no registered wait bit yet, so
+       it could be appended ahead of an older quad of its slot.
+     - minor
+     - The wait bit is registered from the head of the next cycle, which is
+       the entering report when the FIFO is empty, and an entry whose
+       record is not yet formed waits.
+     - ``+test=order``
+   * - A6
+     - The message model has one slice, so the order across slices and its
+       deadlock argument are not model-checked.
+     - moderate
+     - None yet. The progress argument is in the plan (Stalls and
+       progress).
+     - Open, not model-checked
+   * - A7
+     - The order records are missing from the size accounting.
+     - minor
+     - Counted in the plan (Sizes and margins, Cells as built).
+     - ``make plan-cell-table``
 
 Counterexamples of the protocol models
 ======================================

@@ -205,12 +205,14 @@ while ``rst_n`` is low.
    * - ``rst_n``
      - port
      - Clears the two synchronizer flops at once, the only flops with an
-       asynchronous clear. They are on no scan chain
+       asynchronous clear. They are on no scan chain. ANDed into every
+       ready output and every ``grantK_valid``, so these fall with it
+       without an edge
    * - ``rst_sync_n``
      - synchronizer
-     - ANDed into every ready output and every ``grantK_valid``, so these
-       fall with ``rst_n`` without an edge. Resets the enable register,
-       which holds the clock gates open through reset and the sweep
+     - ANDed into the same outputs, which it keeps low until the release.
+       Resets the enable register, which holds the clock gates open
+       through reset and the sweep
    * - ``spine_rst_n``
      - one register in the always-on group
      - Synchronous reset of every spine flop. The map SRAM is then swept
@@ -229,16 +231,15 @@ The four-state check found them high 133 cycles after the release
 discards everything in it, and the rasterizer and shader clusters must then
 drop the retires of quads accepted before it.
 
-For the outputs to be low at an edge, ``rst_n`` must fall at least the
-reset-to-output delay before it. The functional SDC bounds that delay by
-the period less the output's outside delay, which the sign-off meets. On the
-build at ``904e9d4`` it is 505.1 ps at SS and 249.6 ps at FF to
-``raster_ready``, the slowest output, and 411.2 to 466.7 ps at SS to the
-others. We read these in an ``sta`` session on the top's netlist and
-parasitics of that build (``build/checks/views``) and the functional SDC,
-with the synchronizer's clear arcs timed (``sta_preset_clear_arcs_enabled``).
-We expect ``rst_n`` to come from a register of the chip's reset controller
-on ``clk``, so that it falls early in a cycle.
+``rst_n`` must reach the pin no later than 200 ps after the clock
+reference of the port budgets (Port timing), so that the ready outputs and
+``grantK_valid`` are low at the next edge. A register of the chip's reset
+controller on ``clk``, placed near the pin, meets that. The functional SDC
+bounds the path from ``rst_n`` to those outputs by the period less the
+200 ps and less each output's outside delay, and declares the path through
+the synchronizer to them false, because ``rst_n`` has already forced them
+low when the synchronizer's output falls. The testbench checks in every run
+that these outputs are low whenever ``rst_n`` is low.
 
 Port timing
 ===========
@@ -297,7 +298,8 @@ at FF, release 1.0).
      - ``rst_n`` in
      - 1
      - M5
-     - at most 1,176 ps from the pin, no hold check
+     - 200 ps, assertion to the ready and grant valid outputs; at most
+       1,176 ps from the pin to the registers; no hold check
      - 10 ns
    * - South
      - ``clk`` in, at the middle of the edge

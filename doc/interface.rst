@@ -346,26 +346,24 @@ so the retired-primitive map never clears the bit of a live primitive.
 Latency
 =======
 
-A retire of a quad that did not collide, accepted at edge ``n``, has its grant
-transferred at edge ``n + 8`` at the latest (``grantK_valid`` high from edge
-``n + 7``), when nothing contends with it:
+A retire of a quad that did not collide, accepted at edge ``n``, has its
+grant transferred at edge ``n + 8`` or at edge ``a + 14``, whichever is
+later, where ``a`` is the edge of the quad's raster transfer (``a + 15``
+for the first raster quad after a reset), when nothing contends with it:
 
-* its quad has settled in its slice (80 edges after the raster transfer is
-  enough on an otherwise idle unit, including up to 63 map row clears),
 * no other quad, retire or grant is in the unit or at its ports until the
-  grant, and
+  grant,
+* no map row clear waits ahead of the quad (each row cleared delays its
+  issue by one edge), and
 * ``grantK_ready`` is high.
 
-This bound holds on both grant paths. On the map path ``grantK_valid`` is
-high from edge ``n + 3``. Which path a retire takes depends on the map's row
-cache and is not visible at the ports. A colliding quad has no bound, since
-it waits for other quads.
-
-The bound is for a settled quad. As built, a retire transferred one edge after
-its quad's raster transfer is granted at edge ``n + 13``, since it is held
-aside until its quad settles and then always takes the slice path. The first
-raster quad after reset waits one cycle after it sets the map row, which adds
-a cycle to its settling.
+So a retire six or more edges after its raster transfer (seven for the
+first quad after a reset) is granted by ``n + 8``, and one that follows its
+raster transfer by one edge by ``n + 13``. The later bound comes from the
+fence, which holds the retire until its quad settles and then sends it on
+the slice path. On the map path ``grantK_valid`` is high from edge ``n + 3``.
+Which path a retire takes depends on the map's row cache and is not visible
+at the ports. A colliding quad has no bound, since it waits for other quads.
 
 Throughput
 ==========
@@ -440,9 +438,9 @@ synchronizer.
 * From the fall of ``rst_n``, every ready output and every ``grantK_valid`` is
   low, without waiting for an edge, until the sweep after the reset has
   ended. No port takes a transfer while the logic behind it is in reset.
-  ``rst_n`` must fall at least the reset-to-output delay before an edge for
-  the outputs to be low at that edge (see the Jyvaskyla-ROP integration
-  notes, Clocks and reset).
+  If ``rst_n`` falls no later than 200 ps after the clock reference of the
+  port budgets, as from a register on ``clk``, the outputs are low at the
+  next edge (see the Jyvaskyla-ROP integration notes, Clocks and reset).
 * ``clk`` must keep running while ``rst_n`` is low and afterwards. A pulse of
   any width resets the whole unit, and ``rst_n`` may rise at any time.
 * Let edge ``r`` be the first edge at which ``rst_n`` is high. The unit then
@@ -543,11 +541,13 @@ Where requests meet
      - Raster issue waits while the map clears the rows between, one a
        cycle. Seen only as raster rate.
    * - Appends from several slices to the overlap queues in one cycle
-     - One append a cycle in all, round robin over the slices, each picked
-       one cycle and written the next. The others wait in order in their
-       slices, and colliding quads of those slices
-       wait behind them. Order between slices free. Seen only as latency and
-       raster rate.
+     - One append a cycle in all, each picked one cycle and written the
+       next. Each tile's overlap queue is in raster order across slices, so
+       a report waits until every older quad of its tile slot in the other
+       slices has been written without a collision or appended. Reports that may go take turns round
+       robin over the slices. The others wait in order in their slices, and
+       colliding quads of those slices wait behind them. Seen only as
+       latency and raster rate.
    * - Configuration lane among quads
      - Barrier in raster order (Configuration). It waits for the earlier
        lanes of its beat to issue. Retires and grants go on.
@@ -567,7 +567,11 @@ Where requests meet
        retire at its head is for slice K, because the unit buffers only a
        few retires per port and slice. Until then the other ports go on, and
        they keep going if the retires for slice K use only some of the retire
-       ports. The order is kept.
+       ports. A colliding quad of another slice that is later in raster order
+       than a quad held in slice K, in the same tile, waits for it to be
+       appended, and the later colliding quads of its own slice, of any
+       tile, wait behind it, so their grants can wait for
+       ``grantK_ready`` too. The order is kept.
    * - Reset alone in mid-traffic
      - As in Reset. Ready and grant valid outputs low from the fall of
        ``rst_n``, everything in the unit discarded.

@@ -313,15 +313,35 @@ pointers and the check flags (check needed, check or release under way,
 released but not yet advanced). Tree priority encoders pick the slots.
 
 * Appends. One append a cycle in all, round robin over the four slices'
-  report FIFOs. A report waits in order in its FIFO, which holds back that
-  slice's colliding quads through the report credits. The append sets the
-  map bit and settles the quad's fence entry. It takes two cycles. The pick
-  takes a report and looks up its slot's tail into a candidate register,
-  and the write allocates the new tail and writes the entry in the next
-  cycle, with the tail forwarded from an append to the same slot just
-  before. A collided quad therefore settles one cycle later than with a
-  one-cycle append. A report credit returns when its report moves into the
-  candidate register, so up to five reports of a slice are in flight.
+  report FIFOs whose head may go. A report waits in order in its FIFO,
+  which holds back that slice's colliding quads through the report
+  credits.
+* Order across slices. The head of a report FIFO goes only once every
+  older quad of its slot in the other slices has settled or is the append
+  candidate, so every list is in raster order. Of two quads issued in one
+  cycle the one in the lower lane is older. In the cycle after a quad
+  issues, its fence entry records the entries of the other slices that hold
+  older quads of its slot and are still unsettled, and every cycle the
+  record keeps only those entries that are still unsettled and not the
+  candidate. Settles of the current cycle (a raster result that did not
+  collide) are left out of a record as it is formed. An entry's record is
+  valid from the cycle after it is formed until the entry is freed, and an
+  entry without a valid record waits. Each FIFO registers a wait bit from
+  the record of its head in the next cycle, which is a report that enters
+  the FIFO in this cycle when the FIFO is empty or has just one report
+  that is taken. A report behind an older collided quad of another slice
+  is appended two cycles after that quad's append at the earliest.
+* Append pipeline. The append sets the map bit and settles the quad's
+  fence entry in one cycle, and it waits while the map cannot take the
+  set, during a row fill among others. It takes two cycles from the pick.
+  The pick takes a report and looks up its slot's tail into a candidate
+  register, and the write allocates the new tail and writes the entry in
+  the next cycle, with the tail forwarded from an append to the same slot
+  just before. A collided quad therefore settles one cycle later than with
+  a one-cycle append, and one behind an older collided quad of its slot in
+  another slice two cycles later again. A report credit returns when its
+  report moves into the candidate register, so up to five reports of a
+  slice are in flight.
 * Free entries. The new tail comes from the SRAM after the old tail's, or
   the next one round with a free entry, so a busy slot spreads over the
   pool. Each SRAM hands out its never-used entries first (from 16, above the
@@ -345,7 +365,10 @@ reservations at the limit, report credits, fence table space, raster
 credits, a busy tile slot, map row clears and a configuration word on the
 ring all stop raster issue. What frees each of
 them (retires, head checks, releases and grants) never waits for raster
-progress. Grants wait only for ``grant*_ready``.
+progress. Grants wait only for ``grant*_ready``. An append waits only for
+older quads to settle, and the oldest unsettled quad either is at the head
+of its report FIFO with nothing to wait for or is still in its slice, where
+nothing younger holds it, so appends always progress.
 
 Configuration
 -------------
@@ -623,12 +646,17 @@ crossbar with map lookup, the slice input, the bank read and classify, the
 slice's grant register, the arm register and the grant port register. As
 built, ``grantK_valid`` rises at the seventh edge after the retire transfer,
 so the grant can be transferred at the eighth, on the map path at the third
-(``+test=latency``). The eighth edge is the bound of the interface
-specification (Latency), and it leaves no room for a further register stage
-on the west or east arm on this path. The bound is for a settled quad. A
-retire that follows its quad's acceptance by one cycle is held aside as the
-interface specification allows, and re-injected on the slice path, so it is
-granted at the thirteenth edge.
+(``+test=latency``). The eighth edge is the requirement's bound, and it
+leaves no room for a further register stage on the west or east arm on this
+path. A retire that comes while its quad is still on its way to the slice
+is held in the fence and re-injected on the slice path once the quad has
+settled, so its grant is transferred 14 edges after the quad's raster
+transfer (15 for the first quad after a reset, which waits a cycle after
+setting the map row). A retire 1 to 5 edges after its raster transfer is
+therefore granted at ``n + 13`` to ``n + 9``, which misses the eight-cycle
+bound of the requirements. Meeting it would need the retire to follow its
+quad inside the slice instead of returning through the top. It is listed
+as open.
 
 Head checks
 -----------
@@ -1510,7 +1538,9 @@ unit we give where its cells come from in the RTL.
 
 ``raster_in`` (10,038 cells, 2,068 flops). The fence tables take 1,312
 flops: four slices of eight entries, each with its 30-bit quad key, an
-8-bit parked handle and three flags. The raster buffer holds three beats of
+8-bit parked handle and three flags. The order records add 768 flops (32
+entries x 24 entries of the other slices) and a valid flag per entry, and
+96 slot compares of six bits in the cycle after issue. The raster buffer holds three beats of
 128 bits with an 8-bit parked handle per lane (480), and the crossbar
 register 4 x 32 bits. Each cycle every slice's retire key (26 bits) is
 compared with its eight fence entries and with the lanes of the three

@@ -52,3 +52,23 @@ Changes after the freeze
   (top synthesis at this commit); the bench, the top's mutants, coverage
   and the four-state reset check were run again on it (results in the
   README). The slice's RTL is unchanged.
+- The overlap queue's appends keep every tile's list in raster order
+  across slices (``c3f9b05``, with the candidate counted as settled in
+  ``73eac92``). Reason: with the appends taken round robin over the
+  slices' report FIFOs, a later report of one slice was linked ahead of an
+  earlier report of another slice in the same tile, and a queued quad
+  waited behind quads that it never collided with. Each fence entry now
+  records the older unsettled quads of its slot in the other slices, and a
+  FIFO's head is appended only once that record is empty (the plan,
+  Overlap queue). The change was reviewed as the requirements ask (the
+  Jyvaskyla-ROP design review, Review of the append order across slices).
+  Bench on this RTL: 15 of 15, workload 3.405 raster and 3.388 retire
+  quads a cycle. The slice's RTL is unchanged.
+- ``raster_ready``, ``retireK_ready`` and ``grantK_valid`` are gated by
+  ``rst_n`` itself besides the synchronized reset (``c3f9b05``). Reason:
+  the functional SDC timed ``rst_n`` as if it changed at the clock
+  reference, and through the synchronizer and its reset network the
+  outputs fell up to 505.1 ps at SS after ``rst_n``, which left a register
+  of the chip on ``clk`` about 60 to 80 ps to reach the pin. The SDC now
+  gives ``rst_n`` a 200 ps outside budget to these outputs (the
+  Jyvaskyla-ROP integration notes, Clocks and reset).
