@@ -185,7 +185,7 @@ While the gates are closed, every ready output and every ``grantK_valid``
 is low (the interface specification, Clock gating and wake-up). Only the
 trunk, the spine branch up to its gate and the always-on group run while
 the unit idles. The standard cells then take 6.1% of their full-load power
-(1.820 of 30.063 mW, ``make check-idle-power`` on the rebuild), against 15%
+(1.823 of 30.065 mW, ``make check-idle-power`` on release 1.0), against 15%
 allowed.
 
 Reset

@@ -384,7 +384,7 @@ Throughput
 Each slice takes one raster quad and one retire a cycle. The unit buffers
 up to three raster beats. Lanes are issued in order, and a beat whose quad
 lanes repeat a slice takes more than one cycle. Four lanes in random slices
-give about 1.8 quads a cycle. The four quads of a 2x2 quad block (8x8
+give about 1.8 quads a cycle. The four quads of a 2x2 quad block (4x4
 pixels) fall in the four slices, and the rasterizer is expected to send them
 in one beat. A lane whose slot an older lane of its beat claims issues in
 the next cycle, so a 2x2 block in a new tile takes two cycles.
