@@ -28,6 +28,20 @@ check-four-state-case:
 
 .PHONY: check-four-state check-four-state-case
 
+# RESET GATING
+# A proof on the RTL that rst_n alone holds the ready and grant valid outputs low.
+check-reset-gating:
+	scripts/reset_gating.sh
+
+check-reset-gating-case:
+	rm -rf $(CASES)/reset_gating_rtl
+	mkdir -p $(CASES)/reset_gating_rtl
+	cp -r design.json rtl $(CASES)/reset_gating_rtl/
+	patch -p1 -d $(CASES)/reset_gating_rtl < tests/cases/reset_gating_no_rst_n.patch
+	@$(call expect_failure,reset_gating,scripts/reset_gating.sh $(CASES)/reset_gating_rtl $(CASES)/reset_gating_rtl/work,an output can be high)
+
+.PHONY: check-reset-gating check-reset-gating-case
+
 # DATABASES
 # Each check reads a level's final database, or until then its newest checkpoint.
 latest_db = $(or $(wildcard $(1)/final.odb),$(lastword $(sort $(wildcard $(1)/[0-9]_*.odb))))
@@ -168,9 +182,9 @@ check-idle-power-case: check-views-slice
 .PHONY: check-clock-case check-flat-timing-case check-idle-power-case
 
 # ALL
-checks: check-four-state check-cell-mix check-scan-flush check-clock check-flat-timing check-idle-power
+checks: check-four-state check-reset-gating check-cell-mix check-scan-flush check-clock check-flat-timing check-idle-power
 
-check-cases: check-four-state-case check-cell-mix-case check-scan-flush-case check-clock-case check-flat-timing-case \
+check-cases: check-four-state-case check-reset-gating-case check-cell-mix-case check-scan-flush-case check-clock-case check-flat-timing-case \
   check-idle-power-case
 
 .PHONY: checks check-cases

@@ -101,7 +101,8 @@ models. The ASAP7 platform is read where OpenROAD-flow-scripts installs it.
 
 The test command is `bash .ci/run`. It installs its packages, runs
 `signoff run signoff/rop_top.toml --only lock,design,bench,mutants` and
-`--only coverage`, the four-state reset check, the slice flow through
+`--only coverage`, the four-state reset check, the reset gating proof,
+the slice flow through
 detailed placement, the early sign-off checks of both levels, and the
 floorplan and scan rules with their failing cases, and ends with a
 `N passed, M failed` line.
