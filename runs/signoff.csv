@@ -1,8 +1,8 @@
 name,figure,value
-rop_slice,bench_idle_end_ns,6526
-rop_slice,bench_idle_start_ns,6055.6
-rop_slice,bench_raster_quads_per_cycle,3.434
-rop_slice,bench_retire_quads_per_cycle,3.417
+rop_slice,bench_idle_end_ns,6540.1
+rop_slice,bench_idle_start_ns,6069.7
+rop_slice,bench_raster_quads_per_cycle,3.405
+rop_slice,bench_retire_quads_per_cycle,3.388
 rop_slice,bench_workload_end_ns,5809.9
 rop_slice,bench_workload_start_ns,1105.9
 rop_slice,cell_area_um2,3184.13
@@ -12,7 +12,7 @@ rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
 rop_slice,hold_slack_ns,0.006384
 rop_slice,period_ns,1.176
-rop_slice,power_mw,52.0852
+rop_slice,power_mw,52.0401
 rop_slice,setup_slack_ns,0.015791
 rop_slice,synth_cells,16811
 rop_slice,timed_endpoints,17646
