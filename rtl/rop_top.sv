@@ -88,11 +88,19 @@ module rop_top (
   // directly, so that its fall reaches them without passing the synchronizer
   // and its reset network, and the synchronized reset keeps them low until
   // the release.
-  assign raster_ready  = raster_ready_q & rst_n & rst_sync_n & gate_open;
-  assign retire0_ready = retire_ready_q[0] & rst_n & rst_sync_n & gate_open;
-  assign retire1_ready = retire_ready_q[1] & rst_n & rst_sync_n & gate_open;
-  assign retire2_ready = retire_ready_q[2] & rst_n & rst_sync_n & gate_open;
-  assign retire3_ready = retire_ready_q[3] & rst_n & rst_sync_n & gate_open;
+  // The gating without rst_n is kept as a net of its own, so that synthesis
+  // gives each output its own last gate with rst_n, placed at its pin.
+  (* keep *) logic       raster_open;
+  (* keep *) logic [3:0] retire_open;
+
+  assign raster_open = raster_ready_q & rst_sync_n & gate_open;
+  assign retire_open = retire_ready_q & {4{rst_sync_n & gate_open}};
+
+  assign raster_ready  = raster_open & rst_n;
+  assign retire0_ready = retire_open[0] & rst_n;
+  assign retire1_ready = retire_open[1] & rst_n;
+  assign retire2_ready = retire_open[2] & rst_n;
+  assign retire3_ready = retire_open[3] & rst_n;
 
   assign grant0_valid = grant_valid[0] & rst_n;
   assign grant1_valid = grant_valid[1] & rst_n;
