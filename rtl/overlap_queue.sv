@@ -234,12 +234,14 @@ module overlap_queue (
     logic [2:0]       count_q;
     logic             wait_q;           // the head waits for older quads of its slot
     logic [35:0]      entry;
+    logic [35:0]      entry_after;
     logic [2:0]       stay_index;
     logic [2:0]       next_index;
     logic             push;
     logic             pull;
 
     assign entry           = entry_q[rd_q];
+    assign entry_after     = entry_q[rd_q + 2'd1];
     assign report_head[s]  = {1'b0, entry[34:20], 1'(s >> 1), entry[18:17], 1'(s & 1), entry[15:0]};
     assign report_ready[s] = count_q != 3'd0;
     assign report_count[s] = count_q;
@@ -249,7 +251,7 @@ module overlap_queue (
 
     // Fence entry of the head in the next cycle, without and with a pull
     assign stay_index = (count_q != 3'd0) ? entry[34:32] : report_index[s][2:0];
-    assign next_index = (count_q >= 3'd2) ? entry_q[rd_q + 2'd1][34:32] : report_index[s][2:0];
+    assign next_index = (count_q >= 3'd2) ? entry_after[34:32] : report_index[s][2:0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -598,43 +598,36 @@ module raster_in (
   logic [3:0][FENCE_DEPTH-1:0] older_next [4][FENCE_DEPTH];
   logic [FENCE_DEPTH-1:0]      known_next [4];
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      last_entry[s] = fence_tail_q[s] - FenceBits'(1);
-      for (int e = 0; e < FENCE_DEPTH; e++) begin
-        logic settling;
-        logic picked;
-        settling        = rwr_valid[s] && !rwr_collided[s] && (report_q[s] == FenceBits'(e));
-        picked          = order_cand_valid && (order_cand_slice == 2'(s)) && (order_cand_index == FenceBits'(e));
-        unsettled[s][e] = fence_valid_q[s][e] && !fence_settled_q[s][e] && !settling && !picked;
-      end
-    end
+  for (genvar s = 0; s < 4; s++) begin : g_order
+    assign last_entry[s] = fence_tail_q[s] - FenceBits'(1);
 
-    // Quads of other slices issued in the same cycle are older only in an earlier lane.
-    for (int s = 0; s < 4; s++) begin
-      for (int t = 0; t < 4; t++) begin
-        for (int e = 0; e < FENCE_DEPTH; e++) begin
-          logic same_issue;
-          logic later_lane;
-          same_issue = ras_valid_q[t] && (last_entry[t] == FenceBits'(e));
-          later_lane = same_issue && (ras_lane_q[t] > ras_lane_q[s]);
-          older_row[s][t][e] = (t != s) && unsettled[t][e] && !later_lane
-                               && (fence_data_q[t][e][25:20] == ras_data_q[s][27:22]);
-        end
-      end
-    end
+    for (genvar e = 0; e < FENCE_DEPTH; e++) begin : g_entry
+      logic settling;
+      logic picked;
+      logic written;
+      logic freed;
 
-    for (int s = 0; s < 4; s++) begin
-      for (int e = 0; e < FENCE_DEPTH; e++) begin
-        logic written;
-        logic freed;
-        written = ras_valid_q[s] && (last_entry[s] == FenceBits'(e));
-        freed   = ((free_count[s] != 2'd0) && (fence_head_q[s] == FenceBits'(e)))
-                  || ((free_count[s] == 2'd2) && (fence_head_q[s] + FenceBits'(1) == FenceBits'(e)));
-        older_next[s][e]    = written ? older_row[s] : (older_q[s][e] & unsettled);
-        known_next[s][e]    = written || (older_known_q[s][e] && !freed);
-        order_wait[s][e]    = !known_next[s][e] || (older_next[s][e] != '0);
+      assign settling        = rwr_valid[s] && !rwr_collided[s] && (report_q[s] == FenceBits'(e));
+      assign picked          = order_cand_valid && (order_cand_slice == 2'(s)) && (order_cand_index == FenceBits'(e));
+      assign unsettled[s][e] = fence_valid_q[s][e] && !fence_settled_q[s][e] && !settling && !picked;
+
+      // Quads of other slices issued in the same cycle are older only in an earlier lane.
+      for (genvar t = 0; t < 4; t++) begin : g_other
+        logic same_issue;
+        logic later_lane;
+
+        assign same_issue = ras_valid_q[t] && (last_entry[t] == FenceBits'(e));
+        assign later_lane = same_issue && (ras_lane_q[t] > ras_lane_q[s]);
+        assign older_row[s][t][e] = (t != s) && unsettled[t][e] && !later_lane
+                                    && (fence_data_q[t][e][25:20] == ras_data_q[s][27:22]);
       end
+
+      assign written = ras_valid_q[s] && (last_entry[s] == FenceBits'(e));
+      assign freed   = ((free_count[s] != 2'd0) && (fence_head_q[s] == FenceBits'(e)))
+                       || ((free_count[s] == 2'd2) && (fence_head_q[s] + FenceBits'(1) == FenceBits'(e)));
+      assign older_next[s][e] = written ? older_row[s] : (older_q[s][e] & unsettled);
+      assign known_next[s][e] = written || (older_known_q[s][e] && !freed);
+      assign order_wait[s][e] = !known_next[s][e] || (older_next[s][e] != '0);
     end
   end
 
