@@ -2703,6 +2703,52 @@ module rop_tb;
     $display("scenario order done");
   endtask
 
+  // O (slice 0) owns quad 0 of tile 5, and Y collides with it in a later lane of the beat of
+  // X, the first quad of slice 2 after the reset, which lies in tile 5 or in tile 6. X does not
+  // collide, so it settles on its raster result in the cycle in which Y is reported. O and Y
+  // retire right behind Y's raster transfer, so that Y's append can decide its grant.
+  task automatic settle_order_round(bit same_tile, int distance, output longint granted);
+    int owner;
+    int other;
+    int young;
+    longint a;
+
+    reset_and_wait_ready();
+    owner = add(5, 0, 4'hf, 12'd100);
+    wait_accepted(owner, 100);
+    a = quad_accept[owner & (RING - 1)];
+    wait_for_edge(a + 20);
+    other = add(same_tile ? 5 : 6, 8, 4'hf, 12'd101);
+    young = add(5, 0, 4'hf, 12'd102);
+    tag_next = 12'd103;
+    wait_for_edge(a + 20 + distance);
+    retire(owner, 0);
+    retire(young, 1);
+    retire(other, 2);
+    wait_granted(young, 200);
+    settle();
+
+    expect_transfer(young, quad_accept[young & (RING - 1)], a + 20);
+    expect_transfer(owner, quad_retire[owner & (RING - 1)], a + 20 + distance);
+    granted = quad_grant[young & (RING - 1)] - a;
+  endtask
+
+  // Settles of the current cycle are left out of an order record, so X must not delay Y.
+  task automatic scenario_settle_order();
+    longint apart;
+    longint shared;
+
+    for (int distance = 1; distance <= 8; distance++) begin
+      settle_order_round(0, distance, apart);
+      settle_order_round(1, distance, shared);
+      $display("settle order, O retired %0d edges after Y's transfer: Y granted at A + %0d, %0d with X in its tile",
+               distance, apart, shared);
+      if (shared != apart)
+        fail($sformatf("Y granted at A + %0d with X in its tile, at A + %0d with X in another tile", shared, apart));
+    end
+    $display("scenario settle order done");
+  endtask
+
   // +scenario=NAME runs one of them alone.
   task automatic test_directed();
     string only = "";
@@ -2735,6 +2781,7 @@ module rop_tb;
     if (only == "" || only == "clear_port") scenario_clear_port();
     if (only == "" || only == "claim_stream") scenario_claim_stream();
     if (only == "" || only == "order") scenario_order();
+    if (only == "" || only == "settle_order") scenario_settle_order();
   endtask
 
   // RANDOM MIX
