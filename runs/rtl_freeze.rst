@@ -72,3 +72,13 @@ Changes after the freeze
   of the chip on ``clk`` about 60 to 80 ps to reach the pin. The SDC now
   gives ``rst_n`` a 200 ps outside budget to these outputs (the
   Jyvaskyla-ROP integration notes, Clocks and reset).
+- Each ready output's gating without ``rst_n`` is kept as a net of its own
+  (``7008230``), so that every output gets its own last gate with
+  ``rst_n``. Reason, from the top's placement of ``73eac92``: synthesis had
+  merged ``rst_n`` with the synchronized reset and the gate enable into one
+  gate, placed east of the spine's centre, and the path to
+  ``retire3_ready`` missed its bound by 126.3 ps (``runs/top_layout_2032067.rst``).
+- The order records are written with generate loops (``2032067``), since
+  Icarus rejected their variable indices into packed arrays and the
+  four-state reset check could not compile. The logic is the same, and the
+  bench, coverage and the four-state reset check were run again on it.

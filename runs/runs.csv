@@ -67,3 +67,9 @@ top-route-16,f8bf0aa,rop_top,detailed route of release 1.0 (as top-route-15 pass
 top-eco-16,f8bf0aa,rop_top,fill stage of release 1.0 with the clock slew buffer half way along the branch (ECO route 0 markers after 8 passes; 3805 s on 14 threads),,,,,0,
 top-signoff-16,f8bf0aa,rop_top,release 1.0: sign-off (--record 29 checks PASS; --release 30 checks PASS; clock slew 53.8 ps at TT),4.4,0,3.3,,0,7091
 top-flat-16,f8bf0aa,both,flat timing of release 1.0 (make check-flat-timing; func and scan at SS and FF pass),4.4,0,3.3,,,
+slice-route-17,c3f9b05,rop_slice,detailed route of the unchanged slice on an Intel Xeon machine (as slice-release-16; 4686 s),,,,,0,
+slice-signoff-17,23ddf1e,rop_slice,sign-off of the slice with the bench of the append order (28 checks PASS),15.8,0,6.4,,0,
+top-place-73eac92,73eac92,rop_top,detailed placement with the append order and rst_n gating (worst: rst_n to retire3_ready through one shared gate),-126.3,-13486.2,,,,47559
+top-place-7008230,7008230,rop_top,detailed placement with a gate of its own per output (worktree run; rst_n paths +11.2 ps),0.0,0.0,,,,47656
+top-place-2032067,2032067,rop_top,detailed placement of the order records in generate loops (worst: rst_n to retire3_ready),-12.8,-155.1,,,,47687
+top-grt-17,2032067,rop_top,global route with hold repair (1621 s; worst: spine reset tree to a clock gate enable; run stopped here),-86.3,-21844.8,1.9,0,,

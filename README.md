@@ -16,15 +16,35 @@ The routed slice is in `runs/rop_slice.png`.
 
 ## Results
 
+Main is ahead of release 1.0 and its top is not signed off. Since the
+release, each tile's overlap queue is kept in raster order across slices,
+`rst_n` gates the ready and grant valid outputs directly under a 200 ps
+outside budget, and the bench checks both and the grant bound of early
+retires (`runs/rtl_freeze.rst`, Changes after the freeze). The slice, whose
+RTL did not change, was laid out again and signed off on this machine. The
+top's layout of the present RTL was started and has not finished
+(`runs/top_layout_2032067.rst`), so its sign-off, flat timing and the own
+checks on its layout have not been run. What was measured on main:
+
+| target | limit | main | run |
+|---|---|---|---|
+| non-colliding retire to grant | 8 cycles | missed for a retire 1 to 5 edges after its raster transfer: n + 13 to n + 9 (first quad after a reset n + 14 to n + 10, and n + 9 at 6 edges); n + 8 from 6 edges (7 after a reset); listed in `signoff/pending` | bench at 2032067, `+test=latency` |
+| overlap queue order across slices | raster order | E granted 14 edges after its retire with L in its beat and O_L held, as with E alone (324 edges on release 1.0) | bench at 2032067, `+test=directed +scenario=order` |
+| sustained raster and retire quads a cycle | at least 3.2 | 3.405 and 3.388 | bench at 2032067, `+test=workload` |
+| `rst_n` to ready and grant valid outputs | period less 200 ps and the output's outside delay | +21.6 ps at global route (`raster_ready`, the tightest), not routed | top global route of 2032067 |
+| outputs low whenever `rst_n` is low | proved | 9 of 9 outputs | `make check-reset-gating` at 2032067 |
+| four-state reset check | no unknown control output | none, ready 133 cycles after release | `make check-four-state` at 2032067 |
+| bench, mutants, coverage | all pass; 85% / 70%; 90% | bench 15 of 15; mutants 27 of 30 and control 19 of 20 at the top (survivors 16, 19, 22 and 90; 22 and 90 change the order records only while their entries are free or in reset, and cannot reach a port); lines 99.86%, branches 99.52% | top `--only bench`, `mutants` and `coverage` on the RTL of 2032067 and the bench of c26fa40 |
+| sign-off | SIGNOFF PASS | slice PASS (28 checks) at 23ddf1e; top not run | `runs/signoff.csv` |
+
 Release 1.0 is commit f8bf0aa, tagged `v1.0`: a clean checkout built from
 an empty build folder on one machine (`make -j 2 signoff
 SIGNOFF_FLAGS=--record`, then the release runs of `make release`),
 `runs/release_1_0.rst`. Both levels are signed off: the slice SIGNOFF PASS
 with 28 checks and with 29 under the release bars, the top SIGNOFF PASS
 with 29 checks and with 30 under the release bars. Every own check passed
-on the same build. The figures below are from that build and its runs. The
-RTL was frozen at 6d70395, with one change since (436557a,
-`runs/rtl_freeze.rst`).
+on the same build. The figures below are from that build and its runs, and
+are not figures of main.
 
 | target | limit | release 1.0 (f8bf0aa) | run |
 |---|---|---|---|
@@ -66,10 +86,40 @@ and the hand-off views, flat timing at SS and FF in both modes, the
 H-tree on M6 and M7, the clock slew at TT (third attempt, a buffer half way
 along the always-on branch, `runs/top_clock_slew.rst`), and release 1.0:
 both levels signed off with and without the release bars and every own
-check passing on one clean build of f8bf0aa.
+check passing on one clean build of f8bf0aa. On main: the overlap queues in
+raster order across slices and its review (the Jyvaskyla-ROP design review,
+Review of the append order across slices), the ready and grant valid
+outputs gated by `rst_n` itself with their SDC budget and a proof that backs
+the false path through the synchronizer, and the slice signed off again.
 
 Open:
 
+- The top's layout of main and its sign-off. The run of 2032067 reached
+  global route with no overflow, setup -86.3 ps at SS (TNS -21.8 ns,
+  against -55.9 ps and -3.3 ns on release 1.0), worst from the spine's
+  reset register through its buffer tree to a clock gate's enable, and
+  hold repaired; the `rst_n` paths met (+21.6 ps to `raster_ready`). It was
+  stopped there, since the RTL is to change again (next item), and its
+  detailed route, ECO, sign-off, flat timing and the own checks on its
+  layout were not run (`runs/top_layout_2032067.rst`). Until the top signs
+  off, release 1.0 is the signed-off layout, and it has neither the append
+  order nor the direct `rst_n` gating.
+- The nets kept for the port gating (`raster_open`, `retire_open`) are left
+  without loads in the netlist, because synthesis gave each output its own
+  gate with `rst_n` from other nets, so five gates drive nothing.
+- Requirement 7 is missed for a non-colliding retire that comes 1 to 5
+  edges after its raster transfer: the fence holds it until its quad
+  settles and sends it on the slice path, so it is granted at n + 13 to
+  n + 9 (the interface specification, Latency; `signoff/pending`). Meeting
+  the bound would need the retire to follow its quad inside the slice.
+- Two findings of the review of the append order stay open: the coupling
+  of a grant port to another port's `grantK_ready` through a held older
+  quad of the same tile is stated but not tested, and the order across
+  slices is not in the Murphi models.
+- The order records' valid flag (`older_known_q`) can never change an
+  output, since a report only reads the record of an entry that has been
+  written at least two cycles earlier. It is redundant logic, and mutants
+  of it survive.
 - The ECO's route is not faster when it keeps the untouched wires. One
   router pass over the slice's finished, unchanged route, in a session of
   its own, took 94% of the time of the first pass that routed it from
