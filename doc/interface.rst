@@ -106,10 +106,11 @@ Every data port uses valid and ready.
   are both high.
 * Once valid is high, the sender keeps valid and data unchanged until the
   transfer. The only exception is a reset of the unit (see Reset).
-* Every ready output is a register ANDed with the synchronized reset and with
-  the clock gate state. It never depends on a valid input in the same cycle.
-* ``grantK_valid`` is a register ANDed with the synchronized reset. It never
-  depends on ``grantK_ready`` in the same cycle.
+* Every ready output is a register ANDed with ``rst_n``, the synchronized
+  reset and the clock gate state. It never depends on a valid input in the
+  same cycle.
+* ``grantK_valid`` is a register ANDed with ``rst_n`` and the synchronized
+  reset. It never depends on ``grantK_ready`` in the same cycle.
 * A ready output can fall at any edge without a transfer. ``grantK_ready`` can
   be driven in any pattern.
 
