@@ -28,8 +28,8 @@ checks on its layout have not been run. What was measured on main:
 
 | target | limit | main | run |
 |---|---|---|---|
-| non-colliding retire to grant | 8 cycles | missed for a retire 1 to 5 edges after its raster transfer: n + 13 to n + 9 (first quad after a reset n + 14 to n + 10, and n + 9 at 6 edges); n + 8 from 6 edges (7 after a reset); listed in `signoff/pending` | bench at 2032067, `+test=latency` |
-| overlap queue order across slices | raster order | E granted 14 edges after its retire with L in its beat and O_L held, as with E alone (324 edges on release 1.0) | bench at 2032067, `+test=directed +scenario=order` |
+| non-colliding retire to grant | 8 cycles | missed for a retire 1 to 5 edges after its raster transfer: n + 13 to n + 9 (first quad after a reset n + 14 to n + 10, and n + 9 at 6 edges); n + 8 from 6 edges (7 after a reset); listed in `signoff/pending` | bench, `+test=latency`, measured at 73eac92, its per-distance check passing at 2032067 |
+| overlap queue order across slices | raster order | E granted 14 edges after its retire with L in its beat and O_L held, as with E alone (324 edges on release 1.0) | bench, `+test=directed +scenario=order`, measured at 73eac92, passing at 2032067 |
 | sustained raster and retire quads a cycle | at least 3.2 | 3.405 and 3.388 | bench at 2032067, `+test=workload` |
 | `rst_n` to ready and grant valid outputs | period less 200 ps and the output's outside delay | +21.6 ps at global route (`raster_ready`, the tightest), not routed | top global route of 2032067 |
 | outputs low whenever `rst_n` is low | proved | 9 of 9 outputs | `make check-reset-gating` at 2032067 |
