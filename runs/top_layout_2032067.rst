@@ -95,9 +95,15 @@ through seven buffers of its reset tree to a clock gate's enable::
 
 Release 1.0 read -55.9 ps and TNS -3.3 ns at the same stage. The spine
 reset now also resets the 768 order-record flops, which lengthens its
-tree. The records are written before they are read, so they need no reset,
-and that is the change to try next; a placement of it had not reached
-global route when this record was written.
+tree. The records are written before they are read, so they need no reset.
+A run of 2032067 with the records' reset taken out, in a separate worktree
+(not committed), gave at placement a worst slack of -11.0 ps
+(``u_clock_ctrl.idle_count_q``) and TNS -28.2 ps, against -12.8 ps and
+-155.1 ps, and at the clock tree setup -104.3 ps and TNS -10.1 ns at SS
+before repair, against -46.7 ps and -7.7 ns. Its global route was still
+removing overflow (extra iteration 30 of 50, after 40 minutes, where the
+run above needed three) when this record was written, so whether the
+change helps at global route is not known.
 
 The netlist also has the port gating's kept nets (``raster_open``,
 ``retire_open[3:0]``) without loads: synthesis gave each output its own
