@@ -100,10 +100,18 @@ A run of 2032067 with the records' reset taken out, in a separate worktree
 (not committed), gave at placement a worst slack of -11.0 ps
 (``u_clock_ctrl.idle_count_q``) and TNS -28.2 ps, against -12.8 ps and
 -155.1 ps, and at the clock tree setup -104.3 ps and TNS -10.1 ns at SS
-before repair, against -46.7 ps and -7.7 ns. Its global route was still
-removing overflow (extra iteration 30 of 50, after 40 minutes, where the
-run above needed three) when this record was written, so whether the
-change helps at global route is not known.
+before repair, against -46.7 ps and -7.7 ns. Its global route needed 32
+minutes of extra iterations to remove overflow (the run above needed
+three) and ended without overflow, but with setup -278.1 ps and TNS
+-86.5 ns at SS before repair, against -86.3 ps and -22.1 ns at the same
+point above. The repair that follows then stopped::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_clock_ctrl.g_slice_gate\[0\].u_gate_slice.u_icg/ENA' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net gate_open
+
+So taking the reset off the records does not help as it stands: the
+placement differs enough to congest the route. The cause of the spine
+reset path remains to be worked on from the routed run above.
 
 The netlist also has the port gating's kept nets (``raster_open``,
 ``retire_open[3:0]``) without loads: synthesis gave each output its own

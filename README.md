@@ -99,9 +99,10 @@ Open:
   against -55.9 ps and -3.3 ns on release 1.0), worst from the spine's
   reset register through its buffer tree to a clock gate's enable, and
   hold repaired; the `rst_n` paths met (+21.6 ps to `raster_ready`). It was
-  stopped there, since the RTL is to change again (next item; a trial
+  stopped there, since the RTL is to change again (next item). A trial
   without reset on the 768 order-record flops, which load that tree, was
-  better at placement but its global route had not converged), and its
+  better at placement but worse at global route (setup -278.1 ps before
+  repair) and its repair stopped with RSZ-3006 on `gate_open`. The run's
   detailed route, ECO, sign-off, flat timing and the own checks on its
   layout were not run (`runs/top_layout_2032067.rst`). Until the top signs
   off, release 1.0 is the signed-off layout, and it has neither the append
