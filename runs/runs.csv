@@ -73,3 +73,4 @@ top-place-73eac92,73eac92,rop_top,detailed placement with the append order and r
 top-place-7008230,7008230,rop_top,detailed placement with a gate of its own per output (worktree run; rst_n paths +11.2 ps),0.0,0.0,,,,47656
 top-place-2032067,2032067,rop_top,detailed placement of the order records in generate loops (worst: rst_n to retire3_ready),-12.8,-155.1,,,,47687
 top-grt-17,2032067,rop_top,global route with hold repair (1621 s; worst: spine reset tree to a clock gate enable; run stopped here),-86.3,-21844.8,1.9,0,,
+top-grt-trial,2032067,rop_top,trial without reset on the order records (worktree; global route 32 min of overflow iterations; repair stopped with RSZ-3006 on gate_open),-278.1,-86505.7,,0,,

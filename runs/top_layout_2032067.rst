@@ -111,7 +111,7 @@ point above. The repair that follows then stopped::
 
 So taking the reset off the records does not help as it stands: the
 placement differs enough to congest the route. The cause of the spine
-reset path remains to be worked on from the routed run above.
+reset path remains to be worked on from the global route of the run above.
 
 The netlist also has the port gating's kept nets (``raster_open``,
 ``retire_open[3:0]``) without loads: synthesis gave each output its own
@@ -119,6 +119,6 @@ gate with ``rst_n``, as intended, but from other nets, so the five gates
 that drive the kept nets serve nothing (``RSZ-0104`` in the global route's
 log).
 
-The run was stopped after global route, since the RTL will change for both
-findings. Its detailed route, ECO, final files, sign-off, flat timing and
+The run was stopped after global route, since the RTL will change for the
+kept nets. Its detailed route, ECO, final files, sign-off, flat timing and
 the own checks on its layout were not run.
