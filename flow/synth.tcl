@@ -89,6 +89,13 @@ abc -D $period_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 
+# A kept wire bounds ABC's cones, so that the logic behind it is mapped
+# apart. ABC may still map the wire's readers from the wire's own inputs,
+# and the gate that drives the wire then has no load but the keep. Once
+# mapped, the wires lose the keep, and such gates go.
+setattr -unset keep {w:*}
+opt_clean -purge
+
 # A leaf gate whose enable logic folded to 1 gates nothing, and OpenSTA passes
 # no rising edge through it, so its registers would go unclocked. Such gates
 # are replaced by a wire from CLK to GCLK.
