@@ -74,3 +74,6 @@ top-place-7008230,7008230,rop_top,detailed placement with a gate of its own per 
 top-place-2032067,2032067,rop_top,detailed placement of the order records in generate loops (worst: rst_n to retire3_ready),-12.8,-155.1,,,,47687
 top-grt-17,2032067,rop_top,global route with hold repair (1621 s; worst: spine reset tree to a clock gate enable; run stopped here),-86.3,-21844.8,1.9,0,,
 top-grt-trial,2032067,rop_top,trial without reset on the order records (worktree; global route 32 min of overflow iterations; repair stopped with RSZ-3006 on gate_open),-278.1,-86505.7,,0,,
+top-place-cce86e0,cce86e0,rop_top,placement and resize without the port gating's loadless gates (rst_n paths +12.8 ps),0.0,0.0,,,,47670
+top-cts-cce86e0,cce86e0,rop_top,tree repair (worst: retire2_valid to the idle counter),-55.3,-2559.9,,,,47996
+top-grt-cce86e0,cce86e0,rop_top,global route with hold repair (1796 s; worst: report count to the append tail in the overlap queue),-76.9,-11771.8,7.7,0,,48095

@@ -1,0 +1,74 @@
+Layout of cce86e0
+=================
+
+This run lays out main at ``cce86e0``, whose RTL is that of ``2032067``
+(``runs/top_layout_2032067.rst``). The one change is in synthesis: the port
+gating's kept wires lose their keep once ABC has mapped them, so the five
+gates that drove only those wires are gone from the top's netlist. The
+slice's netlist came out the same byte for byte, so its stages after
+synthesis did not run again and its layout, views and sign-off are those of
+``23ddf1e``. The run was made with ``make top-route`` in the checkout on
+the build folder of the previous run, on the machine of that run (15 cores
+of an Intel Xeon at 2.0 GHz, 47 GiB), at the thread counts that the
+Makefile pins.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result at SS
+   * - Synthesis
+     - 90 s
+     - 44,772 cells before scan, no loadless gate
+   * - Scan to pins
+     - 127 s
+     -
+   * - Placement and resize
+     - 240 s and 159 s
+     - worst slack 0.0 ps, TNS 0.0 ps, design area 47,670 um2 (77%);
+       ``rst_n`` paths +12.8 ps and more
+   * - Detailed placement
+     - 27 s
+     - worst slack -3.8 ps, TNS -12.5 ps
+   * - H-tree and clock tree
+     - 465 s
+     - tap spread 7.2 ps, register skew 56.9 ps, setup -160.8 ps and hold
+       -46.2 ps before repair
+   * - Tree repair
+     - 292 s
+     - setup WNS -55.3 ps, TNS -2,559.9 ps; design area 47,996 um2
+   * - Global route with hold repair
+     - 1,796 s
+     - no overflow (22.17% of the resources used); setup WNS -76.9 ps,
+       TNS -11,771.8 ps; hold +7.7 ps at SS and 0.0 ps at FF; ``rst_n``
+       paths +17.5 ps (``retire0_ready``) and more; design area
+       48,095 um2 (78%); no antenna violation
+
+The placement met timing this time (the run of ``2032067`` read -12.8 ps
+and TNS -155.1 ps on the same RTL), and every stage after it reads better
+than that run at the same point: the tree repair -55.3 ps against -46.7 ps
+but TNS -2.6 ns against -7.7 ns, and the global route -76.9 ps and TNS
+-11.8 ns against -86.3 ps and -21.8 ns. Release 1.0 read -55.9 ps and
+-3.3 ns at global route.
+
+The worst path at global route no longer runs through the spine's reset
+tree. It runs from a report FIFO's count in the overlap queue through the
+append candidate's pick to the tail pointer that the append writes, 24
+cells of logic, into a register behind a leaf clock gate that the tree
+clocks 69 ps before the launching register::
+
+                      472.4  472.4   clock network delay (propagated)
+     2    3.3   47.9   80.8  553.2 v u_overlap_queue.g_report[2].count_q[2]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+     ...
+     1    0.6   24.2   75.2 1636.2 v _46709_/Y (OA211x2_ASAP7_75t_R)
+                24.2    0.0 1636.3 v u_overlap_queue.append_tail[5]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+                      403.1 1579.1   clock network delay (propagated)
+                             -76.9   slack (VIOLATED)
+
+The stage repairs hold but not setup. The ECO that follows the detailed
+route swaps the cells of failing paths to SLVT on extracted parasitics, as
+it did for release 1.0 from -55.9 ps.

@@ -23,7 +23,7 @@ outside budget, and the bench checks both and the grant bound of early
 retires (`runs/rtl_freeze.rst`, Changes after the freeze). The slice, whose
 RTL did not change, was laid out again and signed off on this machine. The
 top's layout of the present RTL was started and has not finished
-(`runs/top_layout_2032067.rst`), so its sign-off, flat timing and the own
+(`runs/top_layout_cce86e0.rst`), so its sign-off, flat timing and the own
 checks on its layout have not been run. What was measured on main:
 
 | target | limit | main | run |
@@ -31,7 +31,7 @@ checks on its layout have not been run. What was measured on main:
 | non-colliding retire to grant | 8 cycles | missed for a retire 1 to 5 edges after its raster transfer: n + 13 to n + 9 (first quad after a reset n + 14 to n + 10, and n + 9 at 6 edges); n + 8 from 6 edges (7 after a reset); listed in `signoff/pending` | bench, `+test=latency`, measured at 73eac92, its per-distance check passing at 2032067 |
 | overlap queue order across slices | raster order | E granted 14 edges after its retire with L in its beat and O_L held, as with E alone (324 edges on release 1.0) | bench, `+test=directed +scenario=order`, measured at 73eac92, passing at 2032067 |
 | sustained raster and retire quads a cycle | at least 3.2 | 3.405 and 3.388 | bench at 2032067, `+test=workload` |
-| `rst_n` to ready and grant valid outputs | period less 200 ps and the output's outside delay | +21.6 ps at global route (`raster_ready`, the tightest), not routed | top global route of 2032067 |
+| `rst_n` to ready and grant valid outputs | period less 200 ps and the output's outside delay | +17.5 ps at global route (`retire0_ready`, the tightest), not yet routed | top global route of cce86e0 |
 | outputs low whenever `rst_n` is low | proved | 9 of 9 outputs | `make check-reset-gating` at 2032067 |
 | four-state reset check | no unknown control output | none, ready 133 cycles after release | `make check-four-state` at 2032067 |
 | bench, mutants, coverage | all pass; 85% / 70%; 90% | bench 15 of 15; mutants 27 of 30 and control 19 of 20 at the top (survivors 16, 19, 22 and 90; 22 and 90 change the order records only while their entries are free or in reset, and cannot reach a port); lines 99.86%, branches 99.52% | top `--only bench`, `mutants` and `coverage` on the RTL of 2032067 and the bench of c26fa40 |
@@ -90,26 +90,21 @@ check passing on one clean build of f8bf0aa. On main: the overlap queues in
 raster order across slices and its review (the Jyvaskyla-ROP design review,
 Review of the append order across slices), the ready and grant valid
 outputs gated by `rst_n` itself with their SDC budget and a proof that backs
-the false path through the synchronizer, and the slice signed off again.
+the false path through the synchronizer, each output with a last gate of
+its own and no loadless gate in the netlist since cce86e0, and the slice
+signed off again.
 
 Open:
 
-- The top's layout of main and its sign-off. The run of 2032067 reached
-  global route with no overflow, setup -86.3 ps at SS (TNS -21.8 ns,
-  against -55.9 ps and -3.3 ns on release 1.0), worst from the spine's
-  reset register through its buffer tree to a clock gate's enable, and
-  hold repaired; the `rst_n` paths met (+21.6 ps to `raster_ready`). It was
-  stopped there, since the RTL is to change again (next item). A trial
-  without reset on the 768 order-record flops, which load that tree, was
-  better at placement but worse at global route (setup -278.1 ps before
-  repair) and its repair stopped with RSZ-3006 on `gate_open`. The run's
-  detailed route, ECO, sign-off, flat timing and the own checks on its
-  layout were not run (`runs/top_layout_2032067.rst`). Until the top signs
-  off, release 1.0 is the signed-off layout, and it has neither the append
-  order nor the direct `rst_n` gating.
-- The nets kept for the port gating (`raster_open`, `retire_open`) are left
-  without loads in the netlist, because synthesis gave each output its own
-  gate with `rst_n` from other nets, so five gates drive nothing.
+- The top's layout of main and its sign-off. The run of cce86e0 (the RTL of
+  2032067) reached global route with no overflow, setup -76.9 ps at SS
+  (TNS -11.8 ns, against -55.9 ps and -3.3 ns on release 1.0), worst from a
+  report FIFO's count in the overlap queue to the append tail, hold
+  repaired and the `rst_n` paths met (+17.5 ps to `retire0_ready`), and
+  went on to detailed route (`runs/top_layout_cce86e0.rst`). Its ECO,
+  sign-off, flat timing and the own checks on its layout have not been
+  run. Until the top signs off, release 1.0 is the signed-off layout, and
+  it has neither the append order nor the direct `rst_n` gating.
 - Requirement 7 is missed for a non-colliding retire that comes 1 to 5
   edges after its raster transfer: the fence holds it until its quad
   settles and sends it on the slice path, so it is granted at n + 13 to
