@@ -11,6 +11,8 @@ module rop_tb;
   localparam int MAX_ERRORS = 5;
   localparam int CLAIM_SPAN = 40;          // edges for 32 single-quad beats that claim slots, 31 to 32 as built
   localparam int SETTLE_EDGES [2] = '{14, 15}; // raster to grant of a lone early retire, as built; [1] after reset
+  localparam int COUPLING_HOLD = 300;      // edges of the held grant port once every retire is offered
+  localparam int COUPLING_SPAN = 110;      // grant ready rising to the last held grant: 95 to 99 as built, one 11-edge pop spare
 
   typedef enum byte {
     PENDING,                               // in the raster lane queue
@@ -2749,6 +2751,166 @@ module rop_tb;
     $display("scenario settle order done");
   endtask
 
+  // PORT COUPLING
+  // Slice 1 stands for K and slice 2 for J. Ten filler grants fill grant port 1 while it is
+  // held, so A, the owner of one quad of tile 900, cannot be granted and its seven queued quads
+  // keep queued at 7 on its pixels. H, the next quad there, stalls in slice 1 unsettled. C
+  // collides with O in tile 900 on slice 2 after H, so its append waits for H, and D collide in
+  // tiles 902 to 904 after C and wait behind it in slice 2's report FIFO. P is older than H and
+  // N does not collide, so both may be granted on port 2 meanwhile, as may the owners.
+  task automatic scenario_port_coupling();
+    int filler [10];
+    int owner;
+    int queued [7];
+    int held;
+    int other_owner;
+    int owners [3];
+    int passing;
+    int collider;
+    int later [3];
+    int free_quad;
+    int allowed [$];
+    int waiting [$];
+    int released [$];
+    bit caught [int];
+    bit [11:0] tag;
+    longint hold_first;
+    longint rise;
+    longint last_allowed;
+    longint last_port [4];
+    longint grants_before [4];
+    longint first_later;
+    longint span;
+    int granted_allowed;
+
+    grants_before = count_port_grants;
+    grant_force[1] = 0;
+    hold_first = cycle + 2;
+
+    // raster order
+    tag = new_tag();
+    for (int k = 0; k < 10; k++)
+      filler[k] = add(901, quad_in_slice(1, k), 4'hf, tag);
+    tag = new_tag();
+    other_owner = add(900, quad_in_slice(2, 5), 4'hf, tag);
+    for (int i = 0; i < 3; i++)
+      owners[i] = add(902 + i, quad_in_slice(2, 6), 4'hf, tag);
+    owner = add(900, quad_in_slice(1, 5), 4'hf, tag);
+    for (int k = 0; k < 7; k++)
+      queued[k] = add(900, quad_in_slice(1, 5), 4'hf, new_tag());
+    passing = add(902, quad_in_slice(2, 6), 4'hf, new_tag());
+    held = add(900, quad_in_slice(1, 5), 4'hf, new_tag());
+    tag = new_tag();
+    collider = add(900, quad_in_slice(2, 5), 4'hf, tag);
+    for (int i = 0; i < 3; i++)
+      later[i] = add(902 + i, quad_in_slice(2, 6), 4'hf, tag);
+    free_quad = add(905, quad_in_slice(2, 7), 4'hf, new_tag());
+    wait_accepted(free_quad);
+
+    // fillers first, so that A's grant finds no room on port 1
+    for (int k = 0; k < 10; k++)
+      retire(filler[k], k % 2);
+    for (int k = 0; k < 10; k++)
+      while (state_of(filler[k]) != RETIRED)
+        @(tick);
+    wait_cycles(40);
+
+    retire(owner, 0);
+    for (int k = 0; k < 7; k++)
+      retire(queued[k], (k + 1) % 2);
+    retire(held, 0);
+    retire(other_owner, 2);
+    retire(passing, 3);
+    retire(collider, 2);
+    retire(free_quad, 3);
+    for (int i = 0; i < 3; i++) begin
+      retire(owners[i], 2 + i % 2);
+      retire(later[i], 3 - i % 2);
+    end
+    allowed = '{other_owner, owners[0], owners[1], owners[2], passing, free_quad};
+    waiting = '{collider, later[0], later[1], later[2]};
+    released = '{owner, queued[0], queued[1], queued[2], queued[3], queued[4], queued[5], queued[6], held};
+    for (int k = 0; k < 10; k++)
+      released.push_back(filler[k]);
+    foreach (waiting[i])
+      released.push_back(waiting[i]);
+
+    // held port
+    for (int k = 0; k < COUPLING_HOLD; k++) begin
+      @(tick);
+      foreach (waiting[i])
+        if (state_of(waiting[i]) == GRANTED && !caught.exists(i)) begin
+          caught[i] = 1;
+          fail($sformatf("%s granted on port 2 at edge %0d while grant port 1 was held, behind %s", name_of(waiting[i]),
+                         quad_grant[waiting[i] & (RING - 1)], name_of(held)));
+        end
+    end
+    foreach (waiting[i])
+      if (state_of(waiting[i]) != RETIRED && !caught.exists(i))
+        fail($sformatf("%s is %s at the end of the hold, its retire should have been taken", name_of(waiting[i]),
+                       state_of(waiting[i]).name()));
+    granted_allowed = 0;
+    last_allowed = hold_first;
+    foreach (allowed[i])
+      if (state_of(allowed[i]) == GRANTED) begin
+        granted_allowed++;
+        if (quad_grant[allowed[i] & (RING - 1)] > last_allowed)
+          last_allowed = quad_grant[allowed[i] & (RING - 1)];
+      end else begin
+        fail($sformatf("%s not granted on port 2 while grant port 1 was held", name_of(allowed[i])));
+      end
+    if (count_port_grants[2] - grants_before[2] != granted_allowed)
+      fail($sformatf("%0d grants on port 2 during the hold, %0d of them allowed",
+                     count_port_grants[2] - grants_before[2], granted_allowed));
+    if (count_port_grants[1] != grants_before[1])
+      fail("grant transferred on port 1 while its grant_ready was low");
+
+    // release
+    grant_force[1] = -1;
+    rise = cycle + 2;
+    $display("port coupling: grant port 1 held for %0d edges, the last %0d with every retire offered; port 2 granted %0d of %0d quads allowed, the last at edge %0d of the hold, and %0d of %0d behind H",
+             rise - hold_first, COUPLING_HOLD, granted_allowed, allowed.size(), last_allowed - hold_first,
+             count_port_grants[2] - grants_before[2] - granted_allowed, waiting.size());
+    foreach (released[i])
+      wait_granted(released[i], COUPLING_SPAN + 200);
+    last_port = '{-1, -1, -1, -1};
+    first_later = -1;
+    foreach (waiting[i])
+      if (first_later < 0 || quad_grant[waiting[i] & (RING - 1)] < first_later)
+        first_later = quad_grant[waiting[i] & (RING - 1)];
+    foreach (released[i]) begin
+      int s = released[i] & (RING - 1);
+      int port = slice_of_position(quad_position[s]);
+      if (quad_grant[s] > last_port[port])
+        last_port[port] = quad_grant[s];
+    end
+    span = (last_port[1] > last_port[2] ? last_port[1] : last_port[2]) - rise;
+    $display("port coupling: %0d held grants delivered by edge %0d after grant ready rose (bound %0d), %0d on port 1 by edge %0d and %0d on port 2 from edge %0d to %0d",
+             released.size(), span, COUPLING_SPAN, count_port_grants[1] - grants_before[1], last_port[1] - rise,
+             count_port_grants[2] - grants_before[2] - granted_allowed, first_later - rise, last_port[2] - rise);
+    if (span > COUPLING_SPAN)
+      fail($sformatf("held grants delivered %0d edges after grant_ready rose, bound %0d", span, COUPLING_SPAN));
+    if (count_port_grants[1] - grants_before[1] != released.size() - waiting.size())
+      fail($sformatf("%0d grants on port 1 after the hold, %0d quads held", count_port_grants[1] - grants_before[1],
+                     released.size() - waiting.size()));
+    if (count_port_grants[2] - grants_before[2] != allowed.size() + waiting.size())
+      fail($sformatf("%0d grants on port 2 in all, %0d quads", count_port_grants[2] - grants_before[2],
+                     allowed.size() + waiting.size()));
+
+    // pixel order
+    expect_before(owner, queued[0]);
+    for (int k = 0; k < 6; k++)
+      expect_before(queued[k], queued[k + 1]);
+    expect_before(queued[6], held);
+    expect_before(other_owner, collider);
+    expect_before(owners[0], passing);
+    expect_before(passing, later[0]);
+    for (int i = 1; i < 3; i++)
+      expect_before(owners[i], later[i]);
+    settle();
+    $display("scenario port coupling done");
+  endtask
+
   // +scenario=NAME runs one of them alone.
   task automatic test_directed();
     string only = "";
@@ -2782,6 +2944,7 @@ module rop_tb;
     if (only == "" || only == "claim_stream") scenario_claim_stream();
     if (only == "" || only == "order") scenario_order();
     if (only == "" || only == "settle_order") scenario_settle_order();
+    if (only == "" || only == "port_coupling") scenario_port_coupling();
   endtask
 
   // RANDOM MIX
