@@ -394,7 +394,9 @@ findings follow.
      - None in the design, since the blend unit must take every grant in
        finite time and the order itself needs the first wait. The coupling
        is stated (the interface specification, Where requests meet).
-     - Open, no test
+     - ``+scenario=port_coupling``: port 2 grants only the quads that the
+       held quad does not precede, and every held grant follows within
+       110 edges of ``grant1_ready`` rising
    * - A4
      - The append settles the fence entry in a fixed two cycles, while a
        map set waits for a row fill. A retire that finds the entry settled

@@ -110,10 +110,10 @@ Open:
   settles and sends it on the slice path, so it is granted at n + 13 to
   n + 9 (the interface specification, Latency; `signoff/pending`). Meeting
   the bound would need the retire to follow its quad inside the slice.
-- Two findings of the review of the append order stay open: the coupling
-  of a grant port to another port's `grantK_ready` through a held older
-  quad of the same tile is stated but not tested, and the order across
-  slices is not in the Murphi models.
+- One finding of the review of the append order stays open: the order
+  across slices is not in the Murphi models. The coupling of a grant port
+  to another port's `grantK_ready` through a held older quad of the same
+  tile is tested since 72adea2 (`+scenario=port_coupling`).
 - The order records' valid flag (`older_known_q`) can never change an
   output, since a report only reads the record of an entry that has been
   written at least two cycles earlier. It is redundant logic, and mutants
