@@ -28,6 +28,7 @@ configs=(
   "slice_pipeline|two_banks|"
   "slice_pipeline|one_bank|s/^  BANKS: 2; /  BANKS: 1; /;s/^  SLICE_SHARE: 2; /  SLICE_SHARE: 1; /;/cover \"two grants in one cycle\"/d"
   "slice_pipeline|one_word_two_pixels|s/^  WORDS: 2; /  WORDS: 1; /;s/^  BANKS: 2; /  BANKS: 1; /;s/^  PIXELS: 1;/  PIXELS: 2;/;/cover \"two grants in one cycle\"/d;/cover \"raster quad dropped behind a stall\"/d"
+  "order|two_slices|"
 )
 
 # RUNS
