@@ -373,8 +373,9 @@ findings follow.
      - Settles of the forming cycle are left out of the record, and every
        cycle the record keeps only entries that are still unsettled, so no
        bit outlives its quad.
-     - No directed case. ``+test=random``, ``+test=overlap`` and
-       ``+test=workload`` on the changed RTL
+     - No directed case. The order model, which deadlocks without the
+       fix. ``+test=random``, ``+test=overlap`` and ``+test=workload`` on
+       the changed RTL
    * - A2
      - Four colliding quads of one 2x2 block in one tile, one per slice,
        are appended three cycles apart when a report waits for the older
@@ -418,9 +419,10 @@ findings follow.
      - The message model has one slice, so the order across slices and its
        deadlock argument are not model-checked.
      - moderate
-     - None yet. The progress argument is in the plan (Stalls and
-       progress).
-     - Open, not model-checked
+     - An order model of two slices and one slot checks the append rule
+       as built (the plan, Protocol models, Order model).
+     - The order model: list order, per-pixel grant order and draining at
+       four live quads; three slices and larger sizes only partly
    * - A7
      - The order records are missing from the size accounting.
      - minor

@@ -545,8 +545,9 @@ Where requests meet
      - One append a cycle in all, each picked one cycle and written the
        next. Each tile's overlap queue is in raster order across slices, so
        a report waits until every older quad of its tile slot in the other
-       slices has been written without a collision or appended. Reports that may go take turns round
-       robin over the slices. The others wait in order in their slices, and
+       slices has been written without a collision, or has been picked for
+       its append. Reports that may go take turns round robin over the
+       slices. The others wait in order in their slices, and
        colliding quads of those slices wait behind them. Seen only as
        latency and raster rate.
    * - Configuration lane among quads

@@ -365,10 +365,12 @@ reservations at the limit, report credits, fence table space, raster
 credits, a busy tile slot, map row clears and a configuration word on the
 ring all stop raster issue. What frees each of
 them (retires, head checks, releases and grants) never waits for raster
-progress. Grants wait only for ``grant*_ready``. An append waits only for
-older quads to settle, and the oldest unsettled quad either is at the head
-of its report FIFO with nothing to wait for or is still in its slice, where
-nothing younger holds it, so appends always progress.
+issue. Grants wait only for ``grant*_ready``. Fence space and report
+credits are freed as quads settle, and an append waits for the older
+quads of its slot in the other slices to settle, which is progress of
+quads already issued, not of new ones. The oldest unsettled quad either is
+at the head of its report FIFO with nothing to wait for or is still in its
+slice, where nothing younger holds it, so appends always progress.
 
 Configuration
 -------------
@@ -1604,7 +1606,8 @@ Protocol models
 ===============
 
 The ordering protocol was checked with two Murphi models before the RTL of
-the spine was written, at the smallest size at which requests collide. They
+the spine was written, at the smallest size at which requests collide, and
+the append order across slices with a third once it was built. They
 check ownership (one owner per pixel, ``head`` bits that match the owners,
 the owner's tag kept), data (handle and coverage of each grant), per-pixel
 grant order, the overlap queue in raster order, one tile per slot, no tag
@@ -1706,6 +1709,59 @@ are therefore not exercised, and rest on the testbench.
      - 11 s
 
 Every configuration ends with no error found.
+
+Order model
+-----------
+
+The order model has two slices, each with its fence, its report FIFO of
+colliding quads and its grant port, and the top's overlap queue of one
+slot. It follows the append rule as built: each fence entry records the
+older unsettled quads of its slot in the other slice, a report FIFO's head
+is appended only once that record is empty, and the append candidate
+counts as settled. Releases wait for the listed tags to retire and for
+room in the grant port, retires come in any order, and the blend units may
+hold their grants for any finite time. One event happens per step, so
+events of one cycle are taken in every order. It checks that each slot's
+list stays in raster order, that no quad is granted ahead of an older
+quad on its pixels, and that everything drains once the raster stream
+ends. Rumur's liveness shows that draining is always possible from every
+reachable state, which means it happens under any schedule that keeps
+taking every rule that stays enabled. Covers show a report waiting for an
+older quad of the other slice, both still in their slices and already
+reported, and a case where a round robin alone would append the later
+quad first.
+
+Its sizes are four live quads, two fence entries and one report credit a
+slice, one grant entry a port, two overlap queue entries and both limits at
+1 or 2. It leaves out the map path, row clears, tiles sharing a slot,
+raster credits, map stalls and the raster stall behind queued grants. Age
+is the raster index, so the lane compare of one issue cycle is not
+checked. Five live quads, which a full pool and the port coupling of the
+interface specification (Where requests meet) need, were clean at
+10.26 million states in 1,206 s on two threads, past the time limit, so
+that size is not in the script. Three slices at four quads with one fence
+entry were clean at 7.59 million states in 735 s. Three slices with two
+fence entries, and two slots, did not finish and are undecided.
+
+.. list-table:: Order model run (model/murphi/run.sh, commit afc7e64, two threads)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Configuration
+     - States
+     - Time
+   * - Order, two slices
+     - 1,079,048
+     - 110 s
+
+It ends with no error found. With the old append rule, a round robin over
+the slices' FIFOs without the records, the list goes out of raster order in
+15 steps (a later quad of slice 1 is appended before an older quad of
+slice 0 is written). With record bits dropped only on the settle event, a
+record formed in the cycle in which the other slice's quad settles keeps
+that bit for ever, and the report waits for ever (a deadlock in 298,070
+states). Either half of the fix in the design review (finding A1) alone
+passes at this size. Neither broken rule is in the script.
 
 What the models found
 ---------------------

@@ -91,8 +91,10 @@ raster order across slices and its review (the Jyvaskyla-ROP design review,
 Review of the append order across slices), the ready and grant valid
 outputs gated by `rst_n` itself with their SDC budget and a proof that backs
 the false path through the synchronizer, each output with a last gate of
-its own and no loadless gate in the netlist since cce86e0, and the slice
-signed off again.
+its own and no loadless gate in the netlist since cce86e0, a bench test of
+the grant ports' coupling through a held older quad of a tile
+(`+scenario=port_coupling`, 72adea2), an order model of the appends across
+two slices (afc7e64), and the slice signed off again.
 
 Open:
 
@@ -110,10 +112,11 @@ Open:
   settles and sends it on the slice path, so it is granted at n + 13 to
   n + 9 (the interface specification, Latency; `signoff/pending`). Meeting
   the bound would need the retire to follow its quad inside the slice.
-- One finding of the review of the append order stays open: the order
-  across slices is not in the Murphi models. The coupling of a grant port
-  to another port's `grantK_ready` through a held older quad of the same
-  tile is tested since 72adea2 (`+scenario=port_coupling`).
+- The order across slices is model-checked at two slices and four live
+  quads only (the plan, Protocol models, Order model). Five quads, which
+  the port coupling needs, and three slices at four quads were clean past
+  the script's time limit; three slices with two fence entries, and two
+  slots, are undecided.
 - The order records' valid flag (`older_known_q`) can never change an
   output, since a report only reads the record of an entry that has been
   written at least two cycles earlier. It is redundant logic, and mutants
