@@ -77,3 +77,4 @@ top-grt-trial,2032067,rop_top,trial without reset on the order records (worktree
 top-place-cce86e0,cce86e0,rop_top,placement and resize without the port gating's loadless gates (rst_n paths +12.8 ps),0.0,0.0,,,,47670
 top-cts-cce86e0,cce86e0,rop_top,tree repair (worst: retire2_valid to the idle counter),-55.3,-2559.9,,,,47996
 top-grt-cce86e0,cce86e0,rop_top,global route with hold repair (1796 s; worst: report count to the append tail in the overlap queue),-76.9,-11771.8,7.7,0,,48095
+top-route-cce86e0,cce86e0,rop_top,detailed route (8593 s; seven passes; the last markers on leaf clock nets),,,,,10,

@@ -47,6 +47,10 @@ Stages
        TNS -11,771.8 ps; hold +7.7 ps at SS and 0.0 ps at FF; ``rst_n``
        paths +17.5 ps (``retire0_ready``) and more; design area
        48,095 um2 (78%); no antenna violation
+   * - Detailed route
+     - 8,593 s
+     - 20,013, 3,363, 2,684, 150, 16, 10 and 10 violations in seven
+       passes on fourteen threads, no open net
 
 The placement met timing this time (the run of ``2032067`` read -12.8 ps
 and TNS -155.1 ps on the same RTL), and every stage after it reads better
@@ -72,3 +76,7 @@ clocks 69 ps before the launching register::
 The stage repairs hold but not setup. The ECO that follows the detailed
 route swaps the cells of failing paths to SLVT on extracted parasitics, as
 it did for release 1.0 from -55.9 ps.
+
+The route left ten markers, nine M2 spacings and one short, each on a leaf
+clock net from a clock gate or its copy to its registers, as on the earlier
+routes. The ECO routes the nets in the last markers again.
