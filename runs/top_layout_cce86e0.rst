@@ -80,3 +80,42 @@ it did for release 1.0 from -55.9 ps.
 The route left ten markers, nine M2 spacings and one short, each on a leaf
 clock net from a clock gate or its copy to its registers, as on the earlier
 routes. The ECO routes the nets in the last markers again.
+
+ECO plan
+--------
+
+The fill stage's plan, on parasitics extracted from the route at SS and FF
+in a session of its own::
+
+    slack ss: setup wns -73.8 tns -8323.4, hold wns 4.9 tns 0.0
+    slack ff: setup wns 143.2 tns 0.0, hold wns -5.6 tns -58.4
+    SLVT round 1: 552 endpoints within 5.0 ps of setup, 931 cells swapped
+    ...
+    SLVT round 10: 3 endpoints within 5.0 ps of setup, 3 cells swapped
+    slack ss: setup wns 2.0 tns 0.0, hold wns 4.9 tns 0.0
+    slack ff: setup wns 143.2 tns 0.0, hold wns -5.6 tns -74.7
+    Hold repair: 782 endpoints below 5.0 ps (from ports: 35.0 ps, from slices: 15.0 ps), 757 pins get buffers, 0 endpoints limited by setup, 25 wait for the next round
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, SS
+     - Setup WNS
+     - Setup TNS
+   * - Global route, estimated
+     - -76.9 ps
+     - -11,771.8 ps
+   * - Route, extracted
+     - -73.8 ps
+     - -8,323.4 ps
+   * - After 1,049 SLVT swaps, planned
+     - +2.0 ps
+     - 0.0 ps
+
+The extracted route read about as the global route had estimated it. The
+1,049 swaps are 2.2% of the top's cells, against the 3.91% of SLVT in
+release 1.0's top. No hold buffer had to come off a failing path, no clock
+net needed a slew buffer, and 757 pins get hold chains for fast-corner
+misses of at most 5.6 ps. 5,202 signal nets lost their wires for the ECO's
+route: the hold chains' nets, the nets of 2,872 cells beside the new
+buffers and the 11 nets of the route's last markers.
