@@ -113,8 +113,9 @@ in a session of its own::
      - 0.0 ps
 
 The extracted route read about as the global route had estimated it. The
-1,049 swaps are 2.2% of the top's cells, against the 3.91% of SLVT in
-release 1.0's top. No hold buffer had to come off a failing path, no clock
+1,049 swaps are about 2.2% of the top's cells. With the clock tree's own
+SLVT cells the share has not been measured yet (``make check-cell-mix``;
+3.91% on release 1.0's top, against the limit of 25%). No hold buffer had to come off a failing path, no clock
 net needed a slew buffer, and 757 pins get hold chains for fast-corner
 misses of at most 5.6 ps. 5,202 signal nets lost their wires for the ECO's
 route: the hold chains' nets, the nets of 2,872 cells beside the new
