@@ -100,13 +100,15 @@ Open:
 
 - The top's layout of main and its sign-off. The run of cce86e0 (the RTL of
   2032067) reached global route with no overflow, setup -76.9 ps at SS
-  (TNS -11.8 ns, against -55.9 ps and -3.3 ns on release 1.0), worst from a
-  report FIFO's count in the overlap queue to the append tail, hold
-  repaired and the `rst_n` paths met (+17.5 ps to `retire0_ready`), and
-  went on to detailed route (`runs/top_layout_cce86e0.rst`). Its ECO,
-  sign-off, flat timing and the own checks on its layout have not been
-  run. Until the top signs off, release 1.0 is the signed-off layout, and
-  it has neither the append order nor the direct `rst_n` gating.
+  (TNS -11.8 ns) and hold repaired, and its detailed route ended with ten
+  markers on leaf clock nets. On the extracted route the ECO's plan read
+  -73.8 ps (TNS -8.3 ns), and +2.0 ps with TNS 0 after swapping 1,049
+  cells to SLVT, with hold chains on 757 pins for fast-corner misses of at
+  most 5.6 ps (`runs/top_layout_cce86e0.rst`). The ECO's route (its first
+  pass read 18,417 markers), the final files, the top's sign-off, flat
+  timing and the own checks on its layout have not finished. Until the top
+  signs off, release 1.0 is the signed-off layout, and it has neither the
+  append order nor the direct `rst_n` gating.
 - Requirement 7 is missed for a non-colliding retire that comes 1 to 5
   edges after its raster transfer: the fence holds it until its quad
   settles and sends it on the slice path, so it is granted at n + 13 to
