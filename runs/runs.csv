@@ -78,3 +78,4 @@ top-place-cce86e0,cce86e0,rop_top,placement and resize without the port gating's
 top-cts-cce86e0,cce86e0,rop_top,tree repair (worst: retire2_valid to the idle counter),-55.3,-2559.9,,,,47996
 top-grt-cce86e0,cce86e0,rop_top,global route with hold repair (1796 s; worst: report count to the append tail in the overlap queue),-76.9,-11771.8,7.7,0,,48095
 top-route-cce86e0,cce86e0,rop_top,detailed route (8593 s; seven passes; the last markers on leaf clock nets),,,,,10,
+slice-signoff-18,bbe2d45,rop_slice,sign-off of the slice with the bench of the port coupling scenario (28 checks PASS; one core beside the top's ECO; 6360 s),15.8,0,6.4,,0,

@@ -35,7 +35,7 @@ checks on its layout have not been run. What was measured on main:
 | outputs low whenever `rst_n` is low | proved | 9 of 9 outputs | `make check-reset-gating` at 2032067 |
 | four-state reset check | no unknown control output | none, ready 133 cycles after release | `make check-four-state` at 2032067 |
 | bench, mutants, coverage | all pass; 85% / 70%; 90% | bench 15 of 15; mutants 27 of 30 and control 19 of 20 at the top (survivors 16, 19, 22 and 90; 22 and 90 change the order records only while their entries are free or in reset, and cannot reach a port); lines 99.86%, branches 99.52% | top `--only bench`, `mutants` and `coverage` on the RTL of 2032067 and the bench of c26fa40 |
-| sign-off | SIGNOFF PASS | slice PASS (28 checks) at 23ddf1e and again with the bench of c26fa40; top not run | `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS | slice PASS (28 checks) at 23ddf1e, again with the bench of c26fa40, and again at bbe2d45 with the bench of 72adea2 (setup +15.8 ps, hold +6.4 ps at FF, the same figures); top not run | `runs/signoff.csv` |
 
 Release 1.0 is commit f8bf0aa, tagged `v1.0`: a clean checkout built from
 an empty build folder on one machine (`make -j 2 signoff
