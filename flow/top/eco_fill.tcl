@@ -4,6 +4,25 @@ set ::clock_tree_built 1
 load_design $results/5_2_route.odb $::env(SDC) {ss ff}
 set block [ord::get_db_block]
 
+# The net of a pin as the router prints it. The database keeps the escapes
+# of generate-block brackets in its cell names, so the name is looked up as
+# printed first, then without the escapes. NULL when there is no such pin.
+proc pin_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set split [string last / $candidate]
+    set inst [$block findInst [string range $candidate 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $candidate [expr {$split + 1}] end]]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 # PLAN
 # Planned on extracted parasitics in a session of its own, since extraction
 # drops the router's patch wires from the database.
@@ -186,6 +205,30 @@ if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] >
   }
   puts "Cells beside the new hold buffers: $neighbours"
 
+  # EARLIER STOPS
+  # A pin at which an earlier ECO route in this build folder stopped
+  # (DRT-1231, read from that route's log before it is written again) loses
+  # its net's wire from the start, as the retry below would take it off:
+  # the route is repeatable at a fixed thread count, so the same edits stop
+  # at the same pin again.
+  set earlier 0
+  foreach old_log [lsort [glob -nocomplain $results/logs/5_3_eco_route_*.log]] {
+    set channel [open $old_log]
+    set text [read $channel]
+    close $channel
+    foreach {-> name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set net [pin_net $name]
+      if {$net eq "NULL"} {
+        puts "Earlier stop at $name ([file tail $old_log]): no such pin in this database, nothing taken off"
+        continue
+      }
+      lappend touched [$net getName]
+      incr earlier
+      puts "Earlier stop at $name ([file tail $old_log]): the wire of [$net getName] is taken off"
+    }
+  }
+  puts "Pins of earlier stops whose nets lose their wires: $earlier"
+
   set destroyed 0
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
@@ -226,13 +269,10 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     stage_fail "the ECO's route failed (see $route_log)"
   }
   foreach {-> name} $pins {
-    set name [string map {\\ {}} $name]
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      stage_fail "no cell for the pin $name"
+    set net [pin_net $name]
+    if {$net eq "NULL"} {
+      stage_fail "no cell or net for the pin $name"
     }
-    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
