@@ -382,13 +382,17 @@ Throughput
    * - Grant
      - One grant a cycle on each of the four ports
 
-Each slice takes one raster quad and one retire a cycle. The unit buffers
-up to three raster beats. Lanes are issued in order, and a beat whose quad
-lanes repeat a slice takes more than one cycle. Four lanes in random slices
-give about 1.8 quads a cycle. The four quads of a 2x2 quad block (4x4
-pixels) fall in the four slices, and the rasterizer is expected to send them
-in one beat. A lane whose slot an older lane of its beat claims issues in
-the next cycle, so a 2x2 block in a new tile takes two cycles.
+Each slice takes one raster quad and one retire a cycle. A retire on the map
+path only clears, and it waits a cycle while a read of the cycle before
+holds its bank's write port, so one slice fed with retires alone takes about
+0.97 a cycle, and fewer while raster quads of the slice use its banks. The
+unit buffers up to three raster beats. Lanes are issued in order, and a beat
+whose quad lanes repeat a slice takes more than one cycle. Four lanes in
+random slices give about 1.8 quads a cycle. The four quads of a 2x2 quad
+block (4x4 pixels) fall in the four slices, and the rasterizer is expected
+to send them in one beat. A lane whose slot an older lane of its beat claims
+issues in the next cycle, so a 2x2 block in a new tile takes two cycles.
+After a reset, slot k holds tile k, so tiles 0 to 63 need no claim.
 
 The unit sustains at least 3.2 raster quads and 3.2 retires a cycle, a
 figure stated for ``HOLD_DEPTH`` = 32 and kept at the built depth of 48.

@@ -59,7 +59,7 @@ are not figures of main.
 | idle power | at most 15% of full load | 6.1% (1.823 of 30.065 mW) | `make check-idle-power` |
 | static IR drop per rail | 2.5% (top 2.0%, slice 0.5%) | top VDD 1.98%, VSS 1.94%; slice 0.32% (2.2 mV) | sign-off runs |
 | sustained raster and retire quads a cycle | at least 3.2 | 3.434 and 3.417 | sign-off bench, `+test=workload` |
-| non-colliding retire to grant | 8 cycles | 7 edges; with a head check in its issue cycle, n + 8, or n + 9 when the check releases a quad | sign-off bench, `+test=latency` |
+| non-colliding retire to grant | 8 cycles | missed for a retire 1 to 5 edges after its raster transfer, as on main: n + 13 to n + 9 (first quad after a reset n + 14 to n + 10, and n + 9 at 6 edges); n + 8 from 6 edges (7 after a reset); with a head check in its issue cycle, n + 8, or n + 9 when the check releases a quad | sign-off bench, `+test=latency`; the per-distance figures from the bench of 7203e4c on the RTL of f8bf0aa |
 | cells, whole design | about 94,000 (estimate) | 127,074 standard cells (slice 20,023 each, top 46,982), 99,553 of them RTL logic | `make plan-cell-table` (the plan, Sizes and margins, Cells as built) |
 | slice outline at 54% | 9,668.4 um2 at most | 9,668.4 um2 (98.328 um square); placed cells and SRAMs 57.4% of the core | slice sign-off, goal `die_area_um2` |
 | scan flush | every chain | 16 of 16 chains at the top, 2 of 2 in the slice | `make check-scan-flush` |
