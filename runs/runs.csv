@@ -79,3 +79,5 @@ top-cts-cce86e0,cce86e0,rop_top,tree repair (worst: retire2_valid to the idle co
 top-grt-cce86e0,cce86e0,rop_top,global route with hold repair (1796 s; worst: report count to the append tail in the overlap queue),-76.9,-11771.8,7.7,0,,48095
 top-route-cce86e0,cce86e0,rop_top,detailed route (8593 s; seven passes; the last markers on leaf clock nets),,,,,10,
 slice-signoff-18,bbe2d45,rop_slice,sign-off of the slice with the bench of the port coupling scenario (28 checks PASS; one core beside the top's ECO; 6360 s),15.8,0,6.4,,0,
+top-fill-cce86e0,459aac7,rop_top,fill stage: ECO of 1049 SLVT swaps and 775 hold buffers (10268 s; route clean in eight passes); final files: setup at SS, hold at FF,1.1,0.0,3.2,,0,48174
+top-signoff-cce86e0,459aac7,rop_top,sign-off of the layout of cce86e0 (--record; 26 passed; failed: size 42284 logic cells against 42000; exceptions: the false path through the reset synchronizer matches no path; levels: the checkout's RTL changed during the run),1.1,0,3.2,,0,8057

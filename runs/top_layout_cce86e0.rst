@@ -120,3 +120,119 @@ net needed a slew buffer, and 757 pins get hold chains for fast-corner
 misses of at most 5.6 ps. 5,202 signal nets lost their wires for the ECO's
 route: the hold chains' nets, the nets of 2,872 cells beside the new
 buffers and the 11 nets of the route's last markers.
+
+ECO route
+---------
+
+The fill stage's first run (``make top-final`` at ``7203e4c``, fourteen
+threads) applied the plan and took the wires off those 5,202 nets. Its
+route read 18,417 markers after the first pass (36 minutes) and 7,226
+after the second (42 minutes), and stopped 24 minutes into the third at a
+pin without an access point::
+
+    [ERROR DRT-1231] Pin u_retire_in.g_port\[2\].g_queue\[2\].entry_q\[35\]$_SDFFE_PN0P_/D does not have access point
+
+The pin's net (``_42974_``, nine pins) had kept its wires: no new buffer
+stands within a micron of that flop. The pin access step before the first
+pass had found an access point for every pin (``stdCellPinNoAp = 0``).
+The stage's retry, which takes such a pin's net off and routes again, then
+stopped with "no cell for the pin": it looked the cell up with the name's
+backslashes taken out, while the database keeps the escapes of
+generate-block brackets. ``459aac7`` looks the name up as printed first,
+and takes off from the start the net of any pin at which an earlier ECO
+route in the same build folder stopped. The stage's second run, on the same
+plan and edits with that one net more (5,203 nets without wires), routed
+clean in eight passes on fourteen threads (2 h 39 min; the stage 10,268 s)::
+
+    [INFO DRT-0199]   Number of violations = 18417.     (39 minutes)
+    [INFO DRT-0199]   Number of violations = 7227.      (45 minutes)
+    [INFO DRT-0199]   Number of violations = 6884.      (35 minutes)
+    [INFO DRT-0199]   Number of violations = 116.       (25 minutes)
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.         (10 minutes)
+    Router violations after the ECO: 0, see build/rop_top/5_3_eco_drc.rpt
+    [INFO ANT-0001] Found 0 pin violations.
+
+The four markers of the sixth and seventh passes were M2 spacings between a
+flop and a leaf clock net, as in the route stage; the eighth pass cleared
+them. The third pass went past the point where the first run had stopped.
+The stage's first two passes read the same counts as the first run's
+(18,417; then 7,227 against 7,226), so the net taken off in advance changed
+little.
+
+The final files (``flow/final.tcl``, 356 s) read, on the SPEF extracted per
+corner::
+
+    Design area 48174 um^2 78% utilization.
+    slack ss: setup wns 1.1 tns 0.0, hold wns 17.4 tns 0.0
+    slack tt: setup wns 106.5 tns 0.0, hold wns 9.0 tns 0.0
+    slack ff: setup wns 143.2 tns 0.0, hold wns 3.2 tns 0.0
+
+The ECO plan had read +2.0 ps at SS after its swaps; the routed chains and
+the new route cost 0.9 ps of it.
+
+Sign-off
+--------
+
+With the views written (``make views``, one session a corner), the top's
+sign-off ran on this layout in the checkout of ``459aac7`` with the slice's
+verdict of ``bbe2d45`` (``signoff run signoff/rop_top.toml --out
+build/signoff/rop_top -j 10 --record``, about 50 minutes)::
+
+    FAIL  size         1 of 2 items passed, 62 s
+            fail cells: 42284 cells (at most 42000), buffers and ties aside; 28000 planned
+    FAIL  exceptions   2 of 3 items passed, 1778 s
+            fail paths: 1 of 8 exceptions match no path in any mode: set_false_path at constraints/rop_top.func.sdc:71
+    PASS  drc          3 of 3 items passed, 2872 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rop_slice: build/signoff/rop_slice/report.json says PASS, but changed since: rtl/raster_in.sv
+    SIGNOFF FAIL rop_top (not signed off): 26 passed; failed: size, exceptions, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other 26 checks passed: setup +1.1 ps at SS, hold +3.2 ps at FF, the
+clock slew 38.2 ps at TT (0 of 9,113 pins over 60 ps), port skew 24.0 ps at
+most, IR drop 1.98% (VDD) and 1.94% (VSS), routing, LVS by tracing, and
+the deck on 136 of the die's 676 windows. The bench passed 15 of 15,
+mutants 27 of 30 and control 19 of 20 (survivors 16, 19, 22 and 90, as
+before), coverage 99.86% of lines and 99.52% of branches. The figures are
+in the run's report and were not kept in ``runs/signoff.csv``, which holds
+those of release 1.0.
+
+The three failures:
+
+- ``levels`` is an error of the run, not of the layout: the checkout's
+  ``rtl/raster_in.sv`` was edited (the size change below) while the run went
+  on, and the check, which reads the files at the end, found it changed since
+  the slice's verdict. With the file of ``459aac7`` back in place, ``signoff
+  run signoff/rop_top.toml --only levels`` passed, 1 of 1.
+- ``size``: the top's synthesized netlist holds 42,284 cells besides
+  buffers and ties, 1.5 times the planned 28,000 being the limit. Its
+  netlist holds 44,763 cells in all (the run's ``synth_cells``), release
+  1.0's 38,655; of the 6,108 more, 1,068 are flops of the append order's
+  mend (``c3f9b05``). Of the order
+  records' 1,024 flops, the 256 that a fence entry keeps for its own
+  slice's entries never leave zero, but synthesis keeps them with their
+  logic. ABC's area mapping instead of its delay mapping gave 39,907 cells
+  in all, but -105.1 ps and TNS -10.9 ns at placement against 0.0 ps and
+  TNS 0, and was not taken.
+- ``exceptions``: the false path from ``rst_n`` through the reset
+  synchronizer's outputs to the ready and grant valid outputs matches no
+  path in the sign-off's timing, since that path runs through the
+  synchronizer flops' asynchronous clear, which static timing does not
+  trace.
+
+Own checks
+----------
+
+``make -j 1 -k checks check-floorplan check-floorplan-top cell-table`` on
+this layout, beside the sign-off run::
+
+    PASS cell_mix: SLVT 2691 of 52866 cells (5.09%, limit 25%), hold buffers 175.5 of 8057.3 um2 (2.18%, limit under 10%)
+    PASS scan_flush rop_top: 16 chains of 1853 1852 1853 1852 1853 1852 1853 1852 1139 1138 1139 1139 1139 1139 1139 1139 flops in build/rop_top/final.odb, each pattern out after its length
+    PASS clock_report ss: insertion 489.8 ps (limit 595), skew 77.5 ps (limit 100), tap spread 11.4 ps (limit 15)
+    PASS clock_report ff: insertion 323.5 ps (limit 595), skew 65.5 ps (limit 100), tap spread 7.0 ps (limit 15)
+    PASS flat_timing func ss: setup WNS 1.1 ps TNS 0.0 ps, hold WNS 17.4 ps TNS 0.0 ps
+    PASS flat_timing func ff: setup WNS 143.2 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
+    PASS flat_timing scan ss: setup WNS 5297.0 ps TNS 0.0 ps, hold WNS 17.4 ps TNS 0.0 ps
+    PASS flat_timing scan ff: setup WNS 5605.8 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
