@@ -63,12 +63,11 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1176
 set reset_gated [get_ports {raster_ready retire*_ready grant*_valid}]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated 976
 
-# The synchronized reset also gates those outputs, but it can only fall after
-# rst_n has fallen and forced them low, so the path through the synchronizer
-# to them is false.
-# The synchronizer's two flops are the only registers with an asynchronous reset.
-set reset_sync_out [get_pins -of_objects [get_cells -of_objects [all_registers -async_pins]] -filter "direction == output"]
-set_false_path -setup -from [get_ports rst_n] -through $reset_sync_out -to $reset_gated
+# The synchronized reset also gates those outputs. Its path from rst_n runs
+# through the asynchronous clear of the synchronizer's flops, which static
+# timing does not trace, so it needs no exception; rst_n itself has forced
+# the outputs low by the time the synchronizer's output falls
+# (make check-reset-gating).
 
 # The synchronizer retimes the release, so the raw input needs no hold or removal check.
 set_false_path -hold -from [get_ports rst_n]

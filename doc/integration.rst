@@ -236,9 +236,10 @@ reference of the port budgets (Port timing), so that the ready outputs and
 ``grantK_valid`` are low at the next edge. A register of the chip's reset
 controller on ``clk``, placed near the pin, meets that. The functional SDC
 bounds the path from ``rst_n`` to those outputs by the period less the
-200 ps and less each output's outside delay, and declares the path through
-the synchronizer to them false, because ``rst_n`` has already forced them
-low when the synchronizer's output falls. ``make check-reset-gating``
+200 ps and less each output's outside delay. The path through the
+synchronizer to them runs through its flops' asynchronous clear, which
+static timing does not trace, and ``rst_n`` has already forced them low
+when the synchronizer's output falls. ``make check-reset-gating``
 proves on the RTL, with every register free, that these outputs are low
 whenever ``rst_n`` is low, and the testbench checks the same in every run.
 

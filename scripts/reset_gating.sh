@@ -33,7 +33,7 @@ macro_models=("$root"/rtl/macros/*.sv)
 # PROOF
 # The check is combinational, so every register is a free input, the
 # synchronizer's two among them, and rst_n = 0 alone must force each output
-# low. This backs the SDC's false path from rst_n through the synchronizer.
+# low, whatever the synchronizer's path, which static timing does not trace.
 mkdir -p "$work"
 proves=()
 for port in "${outputs[@]}"; do
