@@ -597,9 +597,15 @@ module raster_in (
   logic [FenceBits-1:0]        last_entry [4];
   logic [3:0][FENCE_DEPTH-1:0] older_next [4][FENCE_DEPTH];
   logic [FENCE_DEPTH-1:0]      known_next [4];
+  // A slice's own entries are never older than its quad, so their bits of a
+  // record stay zero and synthesis keeps no register for them.
+  logic [3:0][FENCE_DEPTH-1:0] other_slices [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_order
     assign last_entry[s] = fence_tail_q[s] - FenceBits'(1);
+    for (genvar t = 0; t < 4; t++) begin : g_slices
+      assign other_slices[s][t] = (t != s) ? '1 : '0;
+    end
 
     for (genvar e = 0; e < FENCE_DEPTH; e++) begin : g_entry
       logic settling;
@@ -625,7 +631,7 @@ module raster_in (
       assign written = ras_valid_q[s] && (last_entry[s] == FenceBits'(e));
       assign freed   = ((free_count[s] != 2'd0) && (fence_head_q[s] == FenceBits'(e)))
                        || ((free_count[s] == 2'd2) && (fence_head_q[s] + FenceBits'(1) == FenceBits'(e)));
-      assign older_next[s][e] = written ? older_row[s] : (older_q[s][e] & unsettled);
+      assign older_next[s][e] = written ? older_row[s] : (older_q[s][e] & unsettled & other_slices[s]);
       assign known_next[s][e] = written || (older_known_q[s][e] && !freed);
       assign order_wait[s][e] = !known_next[s][e] || (older_next[s][e] != '0);
     end
