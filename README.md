@@ -22,20 +22,26 @@ release, each tile's overlap queue is kept in raster order across slices,
 outside budget, and the bench checks both and the grant bound of early
 retires (`runs/rtl_freeze.rst`, Changes after the freeze). The slice, whose
 RTL did not change, was laid out again and signed off on this machine. The
-top's layout of the present RTL was started and has not finished
-(`runs/top_layout_cce86e0.rst`), so its sign-off, flat timing and the own
-checks on its layout have not been run. What was measured on main:
+top of cce86e0 was laid out through its ECO to GDS and views
+(`runs/top_layout_cce86e0.rst`), and its sign-off failed on two counts:
+its synthesized netlist holds 42,284 cells besides buffers and ties,
+against 42,000, and the SDC's false path through the reset synchronizer
+matches no path. Main since drops that false path (664327d) and the order
+records' bits that never leave zero (15b7e1c), which brings the netlist to
+41,750 such cells; that top has not been laid out. What was measured:
 
 | target | limit | main | run |
 |---|---|---|---|
 | non-colliding retire to grant | 8 cycles | missed for a retire 1 to 5 edges after its raster transfer: n + 13 to n + 9 (first quad after a reset n + 14 to n + 10, and n + 9 at 6 edges); n + 8 from 6 edges (7 after a reset); listed in `signoff/pending` | bench, `+test=latency`, measured at 73eac92, its per-distance check passing at 2032067 |
 | overlap queue order across slices | raster order | E granted 14 edges after its retire with L in its beat and O_L held, as with E alone (324 edges on release 1.0) | bench, `+test=directed +scenario=order`, measured at 73eac92, passing at 2032067 |
 | sustained raster and retire quads a cycle | at least 3.2 | 3.405 and 3.388 | bench at 2032067, `+test=workload` |
-| `rst_n` to ready and grant valid outputs | period less 200 ps and the output's outside delay | +17.5 ps at global route (`retire0_ready`, the tightest), not yet routed | top global route of cce86e0 |
-| outputs low whenever `rst_n` is low | proved | 9 of 9 outputs | `make check-reset-gating` at 2032067 |
-| four-state reset check | no unknown control output | none, ready 133 cycles after release | `make check-four-state` at 2032067 |
-| bench, mutants, coverage | all pass; 85% / 70%; 90% | bench 15 of 15; mutants 27 of 30 and control 19 of 20 at the top (survivors 16, 19, 22 and 90; 22 and 90 change the order records only while their entries are free or in reset, and cannot reach a port); lines 99.86%, branches 99.52% | top `--only bench`, `mutants` and `coverage` on the RTL of 2032067 and the bench of c26fa40 |
-| sign-off | SIGNOFF PASS | slice PASS (28 checks) at 23ddf1e, again with the bench of c26fa40, and again at bbe2d45 with the bench of 72adea2 (setup +15.8 ps, hold +6.4 ps at FF, the same figures); top not run | `runs/signoff.csv` |
+| `rst_n` to ready and grant valid outputs | period less 200 ps and the output's outside delay | +40.7 ps at SS (`retire1_ready`, the tightest) | top sign-off of the layout of cce86e0 |
+| outputs low whenever `rst_n` is low | proved | 9 of 9 outputs | `make check-reset-gating` at 2032067 and at 15b7e1c |
+| four-state reset check | no unknown control output | none, ready 133 cycles after release | `make check-four-state` at 2032067 and at 15b7e1c |
+| bench, mutants, coverage | all pass; 85% / 70%; 90% | bench 15 of 15; mutants 27 of 30 and control 19 of 20 at the top (survivors 16, 19, 22 and 90; 22 and 90 change the order records only while their entries are free or in reset, and cannot reach a port); lines 99.86%, branches 99.52% | top `--only bench`, `mutants` and `coverage` on the RTL of 2032067 and the bench of c26fa40; the same counts and survivors in the top's sign-off of cce86e0 (bench of 72adea2) and in `--only bench,mutants` at 15b7e1c |
+| top's synthesized cells, buffers and ties aside | at most 42,000 (1.5 times the planned 28,000) | 42,284 at cce86e0, missed; 41,750 at 15b7e1c, not laid out | top sign-off (`size`) of the layout of cce86e0; `stat` of the synthesis of 15b7e1c |
+| top's timing, clock and cells on its layout | as in the release table below | setup +1.1 ps at SS, hold +3.2 ps at FF (sign-off and flat, both modes); insertion 489.8 / 323.5 ps, skew 77.5 / 65.5 ps, tap spread 11.4 / 7.0 ps (SS / FF); clock slew 38.2 ps at TT; IR drop 1.98% (VDD) and 1.94% (VSS); SLVT 5.09%, hold buffers 2.18%; scan flush 16 of 16 chains | top sign-off of the layout of cce86e0 (flow of 459aac7); `make check-flat-timing check-clock check-cell-mix check-scan-flush` on it |
+| sign-off | SIGNOFF PASS | slice PASS (28 checks) at 23ddf1e, again with the bench of c26fa40, and again at bbe2d45 with the bench of 72adea2 (setup +15.8 ps, hold +6.4 ps at FF, the same figures); top of cce86e0 FAIL, 26 checks passed, `size` and `exceptions` failed (and `levels`, because the checkout's RTL was edited during the run; it passed alone afterwards) | slice: `runs/signoff.csv`; top: `runs/top_layout_cce86e0.rst` |
 
 Release 1.0 is commit f8bf0aa, tagged `v1.0`: a clean checkout built from
 an empty build folder on one machine (`make -j 2 signoff
@@ -89,8 +95,8 @@ both levels signed off with and without the release bars and every own
 check passing on one clean build of f8bf0aa. On main: the overlap queues in
 raster order across slices and its review (the Jyvaskyla-ROP design review,
 Review of the append order across slices), the ready and grant valid
-outputs gated by `rst_n` itself with their SDC budget and a proof that backs
-the false path through the synchronizer, each output with a last gate of
+outputs gated by `rst_n` itself with their SDC budget and a proof that
+`rst_n` alone holds them low, each output with a last gate of
 its own and no loadless gate in the netlist since cce86e0, a bench test of
 the grant ports' coupling through a held older quad of a tile
 (`+scenario=port_coupling`, 72adea2), an order model of the appends across
@@ -98,17 +104,18 @@ two slices (afc7e64), and the slice signed off again.
 
 Open:
 
-- The top's layout of main and its sign-off. The run of cce86e0 (the RTL of
-  2032067) reached global route with no overflow, setup -76.9 ps at SS
-  (TNS -11.8 ns) and hold repaired, and its detailed route ended with ten
-  markers on leaf clock nets. On the extracted route the ECO's plan read
-  -73.8 ps (TNS -8.3 ns), and +2.0 ps with TNS 0 after swapping 1,049
-  cells to SLVT, with hold chains on 757 pins for fast-corner misses of at
-  most 5.6 ps (`runs/top_layout_cce86e0.rst`). The ECO's route (its first
-  pass read 18,417 markers), the final files, the top's sign-off, flat
-  timing and the own checks on its layout have not finished. Until the top
-  signs off, release 1.0 is the signed-off layout, and it has neither the
-  append order nor the direct `rst_n` gating.
+- The top's layout of main and its sign-off. The layout of cce86e0 (flow
+  of 459aac7) is routed, filled and written out, and meets setup, hold,
+  clock, IR drop and the own checks run on it, but its sign-off failed
+  `size` (42,284 synthesized cells besides buffers and ties, at most
+  42,000) and `exceptions` (a false path that matched no path)
+  (`runs/top_layout_cce86e0.rst`). Main carries the mends of both (15b7e1c,
+  664327d), and its top has to be laid out and signed off again. On this
+  machine that takes about seven and a half hours from synthesis to
+  sign-off (detailed route 8,593 s, the fill stage with its ECO 10,268 s,
+  sign-off about 50 minutes), more than a session holds before landing.
+  Until the top signs off, release 1.0 is the signed-off layout, and it has
+  neither the append order nor the direct `rst_n` gating.
 - Requirement 7 is missed for a non-colliding retire that comes 1 to 5
   edges after its raster transfer: the fence holds it until its quad
   settles and sends it on the slice path, so it is granted at n + 13 to
