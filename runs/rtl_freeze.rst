@@ -82,3 +82,12 @@ Changes after the freeze
   Icarus rejected their variable indices into packed arrays and the
   four-state reset check could not compile. The logic is the same, and the
   bench, coverage and the four-state reset check were run again on it.
+- Each order record's bits for its own slice's entries are masked to zero
+  in its next value (``15b7e1c``), so that synthesis keeps no register for
+  them. Reason: the top's sign-off of the layout of ``cce86e0`` failed its
+  size check with 42,284 synthesized cells besides buffers and ties
+  against 42,000, and 256 of the records' 1,024 flops never left zero. The
+  top now synthesizes to 41,750 such cells. A sequential equivalence run
+  of ``raster_in`` against its previous text (yosys ``equiv_induct``)
+  proved every point equal; the bench, the top's mutants, the reset gating
+  proof and the four-state reset check were run again on it.
