@@ -220,7 +220,10 @@ The three failures:
   synchronizer's outputs to the ready and grant valid outputs matches no
   path in the sign-off's timing, since that path runs through the
   synchronizer flops' asynchronous clear, which static timing does not
-  trace.
+  trace. ``664327d`` drops it; with that SDC, ``signoff run
+  signoff/rop_top.toml --only exceptions,constrained,sdc`` on this layout
+  passed all three (exceptions 3 of 3, 7 exceptions, 53 excepted
+  endpoints).
 
 Own checks
 ----------

@@ -26,7 +26,8 @@ top of cce86e0 was laid out through its ECO to GDS and views
 (`runs/top_layout_cce86e0.rst`), and its sign-off failed on two counts:
 its synthesized netlist holds 42,284 cells besides buffers and ties,
 against 42,000, and the SDC's false path through the reset synchronizer
-matches no path. Main since drops that false path (664327d) and the order
+matches no path. Main since drops that false path (664327d; on the same
+layout the sign-off's exception checks then pass) and the order
 records' bits that never leave zero (15b7e1c), which brings the netlist to
 41,750 such cells; that top has not been laid out. What was measured:
 
