@@ -239,3 +239,19 @@ this layout, beside the sign-off run::
     PASS flat_timing func ff: setup WNS 143.2 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
     PASS flat_timing scan ss: setup WNS 5297.0 ps TNS 0.0 ps, hold WNS 17.4 ps TNS 0.0 ps
     PASS flat_timing scan ff: setup WNS 5605.8 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
+    PASS idle_power rop_top: idle 1.993 mW (5905.1 to 6375.5 ns) is 6.1% of workload 32.503 mW (941.2 to 5645.2 ns), limit 15%
+    PASS cell_table: 132,958 standard cells as built (52,866 in the top, 4 x 20,023 in the slices) against 94,000 planned, every cell classified
+    check_floorplan build/rop_slice/3_4_detail.odb (rop_slice): 9 rules hold, 0 fail
+      18 nets, um by layer: M2 5.3, M3 8.8, M4 8.6, M5 2.0, M6 274.6, M7 302.4
+      wire off M6 and M7 within 1.5 um of pins: 20.68 um
+    FAIL htree_layers
+      clknet_htree_slice2_middle has 3.72 um on M4, 0.36 um on M5, 4 vias off M6 and M7 beyond 1.5 um of its pins
+    check_floorplan build/rop_top/final.odb (rop_top): 4 rules hold, 1 fail
+
+The idle power rests on the SRAMs' typical-only view and is an estimate.
+The H-tree rule fails: the branch from slice 2's middle buffer to its tap
+leaves M6 at (75.55, 109.44) and runs 3.72 um east on M4 to (79.27,
+109.44), then climbs back through M5. The same rule on the detailed route's
+database (``5_2_route.odb``) reads the same jog, so the detailed route made
+it and the ECO did not touch it. Release 1.0's route had no such jog. What
+pushed the router off M6 there was not found in this session.

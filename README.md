@@ -41,7 +41,8 @@ records' bits that never leave zero (15b7e1c), which brings the netlist to
 | four-state reset check | no unknown control output | none, ready 133 cycles after release | `make check-four-state` at 2032067 and at 15b7e1c |
 | bench, mutants, coverage | all pass; 85% / 70%; 90% | bench 15 of 15; mutants 27 of 30 and control 19 of 20 at the top (survivors 16, 19, 22 and 90; 22 and 90 change the order records only while their entries are free or in reset, and cannot reach a port); lines 99.86%, branches 99.52% | top `--only bench`, `mutants` and `coverage` on the RTL of 2032067 and the bench of c26fa40; the same counts and survivors in the top's sign-off of cce86e0 (bench of 72adea2) and in `--only bench,mutants` at 15b7e1c |
 | top's synthesized cells, buffers and ties aside | at most 42,000 (1.5 times the planned 28,000) | 42,284 at cce86e0, missed; 41,750 at 15b7e1c, not laid out | top sign-off (`size`) of the layout of cce86e0; `stat` of the synthesis of 15b7e1c |
-| top's timing, clock and cells on its layout | as in the release table below | setup +1.1 ps at SS, hold +3.2 ps at FF (sign-off and flat, both modes); insertion 489.8 / 323.5 ps, skew 77.5 / 65.5 ps, tap spread 11.4 / 7.0 ps (SS / FF); clock slew 38.2 ps at TT; IR drop 1.98% (VDD) and 1.94% (VSS); SLVT 5.09%, hold buffers 2.18%; scan flush 16 of 16 chains | top sign-off of the layout of cce86e0 (flow of 459aac7); `make check-flat-timing check-clock check-cell-mix check-scan-flush` on it |
+| top's timing, clock and cells on its layout | as in the release table below | setup +1.1 ps at SS, hold +3.2 ps at FF (sign-off and flat, both modes); insertion 489.8 / 323.5 ps, skew 77.5 / 65.5 ps, tap spread 11.4 / 7.0 ps (SS / FF); clock slew 38.2 ps at TT; IR drop 1.98% (VDD) and 1.94% (VSS); SLVT 5.09%, hold buffers 2.18%; scan flush 16 of 16 chains; idle power 6.1% (1.993 of 32.503 mW, an estimate) | top sign-off of the layout of cce86e0 (flow of 459aac7); `make check-flat-timing check-clock check-cell-mix check-scan-flush check-idle-power` on it |
+| H-tree on M6 and M7, top of cce86e0 | M6 and M7 | missed: one branch (`clknet_htree_slice2_middle`) runs 3.72 um on M4 and 0.36 um on M5 away from its pins; 274.6 um on M6, 302.4 um on M7 | `make check-floorplan-top` on the layout of cce86e0 |
 | sign-off | SIGNOFF PASS | slice PASS (28 checks) at 23ddf1e, again with the bench of c26fa40, and again at bbe2d45 with the bench of 72adea2 (setup +15.8 ps, hold +6.4 ps at FF, the same figures); top of cce86e0 FAIL, 26 checks passed, `size` and `exceptions` failed (and `levels`, because the checkout's RTL was edited during the run; it passed alone afterwards) | slice: `runs/signoff.csv`; top: `runs/top_layout_cce86e0.rst` |
 
 Release 1.0 is commit f8bf0aa, tagged `v1.0`: a clean checkout built from
@@ -115,8 +116,11 @@ Open:
   machine that takes about seven and a half hours from synthesis to
   sign-off (detailed route 8,593 s, the fill stage with its ECO 10,268 s,
   sign-off about 50 minutes), more than a session holds before landing.
-  Until the top signs off, release 1.0 is the signed-off layout, and it has
-  neither the append order nor the direct `rst_n` gating.
+  Its detailed route also took one H-tree branch off M6 for 3.72 um on M4,
+  which the floorplan rules fail (`runs/top_layout_cce86e0.rst`, Own
+  checks); the cause was not found, and the next route has to be checked
+  for it. Until the top signs off, release 1.0 is the signed-off layout,
+  and it has neither the append order nor the direct `rst_n` gating.
 - Requirement 7 is missed for a non-colliding retire that comes 1 to 5
   edges after its raster transfer: the fence holds it until its quad
   settles and sends it on the slice path, so it is granted at n + 13 to
