@@ -253,5 +253,12 @@ The H-tree rule fails: the branch from slice 2's middle buffer to its tap
 leaves M6 at (75.55, 109.44) and runs 3.72 um east on M4 to (79.27,
 109.44), then climbs back through M5. The same rule on the detailed route's
 database (``5_2_route.odb``) reads the same jog, so the detailed route made
-it and the ECO did not touch it. Release 1.0's route had no such jog. What
-pushed the router off M6 there was not found in this session.
+it and the ECO did not touch it. Release 1.0's route had no such jog. On
+the route's database, the branch's M6 track (y = 109.31 to 109.34 um) is
+taken east of x = 79.19 um by a leaf clock net of the spine's gated
+registers (``clknet_2_1_0_clknet_spine_gate_regs``), and the track below
+(y = 109.25 to 109.28 um) by a signal net (``net14755``) west of x =
+77.36 um, with the VSS strap on M6 just above (y = 109.45 to 109.74 um):
+the detailed router gives the H-tree's nets no priority on M6 and M7, so
+another net took the track that its guide had, and the branch went round
+on M4.
