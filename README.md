@@ -29,7 +29,9 @@ against 42,000, and the SDC's false path through the reset synchronizer
 matches no path. Main since drops that false path (664327d; on the same
 layout the sign-off's exception checks then pass) and the order
 records' bits that never leave zero (15b7e1c), which brings the netlist to
-41,750 such cells; that top has not been laid out. What was measured:
+41,750 such cells; that top has not been laid out past global route
+(`runs/top_layout_4142c0e.rst`: no overflow, setup -79.7 ps, and `rst_n`
+to `retire1_ready` -4.7 ps, before the ECO). What was measured:
 
 | target | limit | main | run |
 |---|---|---|---|
