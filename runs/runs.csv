@@ -81,3 +81,6 @@ top-route-cce86e0,cce86e0,rop_top,detailed route (8593 s; seven passes; the last
 slice-signoff-18,bbe2d45,rop_slice,sign-off of the slice with the bench of the port coupling scenario (28 checks PASS; one core beside the top's ECO; 6360 s),15.8,0,6.4,,0,
 top-fill-cce86e0,459aac7,rop_top,fill stage: ECO of 1049 SLVT swaps and 775 hold buffers (10268 s; route clean in eight passes); final files: setup at SS, hold at FF,1.1,0.0,3.2,,0,48174
 top-signoff-cce86e0,459aac7,rop_top,sign-off of the layout of cce86e0 (--record; 26 passed; failed: size 42284 logic cells against 42000; exceptions: the false path through the reset synchronizer matches no path; levels: the checkout's RTL changed during the run),1.1,0,3.2,,0,8057
+top-place-4142c0e,4142c0e,rop_top,placement and resize (order records without their own slice's bits; 41750 synthesized cells besides buffers and ties),-11.6,-11.6,,,,47607
+top-cts-4142c0e,4142c0e,rop_top,tree repair (worst: raster_valid to the idle counter),-78.0,-5169.0,,,,47926
+top-grt-4142c0e,4142c0e,rop_top,global route with hold repair (2526 s; worst: a retire probe register to a fence entry's parked handle; rst_n to retire1_ready -4.7 ps),-79.7,-17663.2,1.8,0,,48058
