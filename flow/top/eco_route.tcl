@@ -12,7 +12,11 @@ set block [ord::get_db_block]
 # M2 spacings at flop pins (17,366, 6,424, 6,147, 112, 8, 4, 4), and the
 # passes after the fourth take seconds. What is left is for the sign-off's
 # checks.
+# The H-tree keeps its priority as in the route stage (route_priority.tcl).
+source flow/top/route_priority.tcl
+set lowered [route_lower_clock_nets]
 detailed_route -output_drc $results/5_3_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 10 -verbose 1
+route_restore_clock_nets $lowered
 set drc_count 0
 set report [open $results/5_3_eco_drc.rpt]
 foreach line [split [read $report] "\n"] {
