@@ -1,5 +1,5 @@
-Layout of 4142c0e, to global route
-==================================
+Layout of 4142c0e
+=================
 
 This run lays out the top of ``4142c0e``: the RTL of ``15b7e1c`` (the order
 records keep no register for their own slice's bits) and the functional
@@ -8,9 +8,8 @@ the flow of ``459aac7``. It ran in a worktree of that commit on a build
 folder of its own, into which the slice's build of ``23ddf1e`` was copied
 (its inputs are unchanged, so none of its stages ran again), with ``make
 build/rop_top/5_1_grt.odb`` on the machine of ``runs/top_layout_cce86e0.rst``,
-beside that layout's own checks and a CI rehearsal. It stops at global
-route: the detailed route (8,593 s on ``cce86e0``) and the fill stage
-(10,268 s) did not fit in the time left before landing.
+beside that layout's own checks and a CI rehearsal. The detailed route ran
+later from the global route's database (Detailed route, below).
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +68,76 @@ through two buffers (107.3 ps), and the AND3x1 that gates each output
 drives a repair buffer with a 49 ps slew (135.0 ps). The ECO's plan reads
 these paths too, but whether its swaps take them was not seen.
 
-Not run: the detailed route, the fill stage and its ECO, the final files,
-the sign-off and the own checks on this layout. The databases of each
-stage are kept in the build folder of the run, outside the repository.
+The databases of each stage are kept in the build folder of the run,
+outside the repository.
+
+Detailed route
+--------------
+
+The detailed route ran from the global route above with the route stage of
+``e92151a``, in which only the H-tree's 18 nets keep the clock type while
+the router runs, so that its priority for clock nets goes to them alone
+(``flow/top/route_priority.tcl``); the flow is otherwise that of
+``459aac7``. ``make top-final`` in the same worktree, fourteen threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Markers, 4142c0e (9,552 s)
+     - 17,706
+     - 3,437
+     - 2,531
+     - 147
+     - 32
+     - 17
+     - 17
+   * - Markers, cce86e0 (8,593 s)
+     - 20,013
+     - 3,363
+     - 2,684
+     - 150
+     - 16
+     - 10
+     - 10
+
+The 17 markers left go to the fill stage's ECO route, as on ``cce86e0``.
+
+The H-tree rule fails on this route, on more than on ``cce86e0``.
+``scripts/check_floorplan.tcl`` on ``5_2_route.odb`` (``CHECK_DB``, one
+thread) reads 73.8 um on M4 and 58.0 um on M5 for the 18 nets, and four
+nets off M6 and M7 beyond 1.5 um of their pins:
+
+- ``clknet_htree_root``: 34.68 um on M5 (the clock pin's column, from the
+  root buffer at the die's south edge up to y = 37.6 um), 0.23 um on M4;
+- ``clknet_htree_slice0_drive``: 35.00 um on M4, 13.27 um on M5, 0.11 um
+  on M3 (the row y = 125.4 um between x = 79 and 120 um);
+- ``clknet_htree_slice1_drive``: 28.81 um on M4, 4.44 um on M5, 0.11 um on
+  M3 (the same row east of the centre);
+- ``clknet_htree_slice2_drive``: 0.15 um on M5.
+
+The cause is in the global route, not in the detailed route. The global
+route stage prints the H-tree's guides by layer: here 177.3 um on M4 and
+136.8 um on M5, against 44.5 um and 45.6 um (the stacks down to the tree
+cells' pins) on ``cce86e0``. A run of the stage's script up to
+its first ``global_route`` on the same ``4_1_cts.odb`` (two threads, not
+part of the flow) gave the same total wirelength (649,563 um) and the same
+guides: ``clknet_htree_root`` 39.9 um on M5, ``clknet_htree_slice0_drive``
+73.0 um on M4 and 32.5 um on M5, ``clknet_htree_slice1_drive`` 61.0 um on
+M4 and 25.7 um on M5, while the other 15 nets keep to M6 and M7 beyond
+their pin stacks. So ``set_routing_layers -clock M6-M7`` does not bind
+those nets in this global route. That route ran 13 extra iterations to
+remove overflow (6 on ``cce86e0``), and it ended with none; which step of
+the global router moves the nets was not found. The H-tree's buffers are
+where the tree stage put them (``4_1_cts.odb`` and ``5_1_grt.odb`` agree),
+and the stage does not check its guides' layers, so the fault was first
+seen after the detailed route. The priority of ``e92151a`` cannot mend
+guides on the wrong layers; whether it keeps the H-tree on its guides' M6
+and M7 where they have them cannot be told from this route alone.
