@@ -21,7 +21,7 @@ top-grt-4,4bfdccd,rop_top,global route with hold chains,-70.0,-10170,6.9,0,,
 top-route-4,4bfdccd,rop_top,detailed route (stopped after 3 passes),,,,,5512,
 top-grt-5,aebb872,rop_top,global route (M2 0.6 / M3 0.45),-69.1,-9211,3.8,0,,
 top-route-5,aebb872,rop_top,detailed route (stopped after 2 passes),,,,,3493,
-top-final-1,094c211,rop_top,sign-off (extracted; 2,724 router violations),-15.9,-34,-15.8,0,2724,6928
+top-final-1,094c211,rop_top,"sign-off (extracted; 2,724 router violations)",-15.9,-34,-15.8,0,2724,6928
 top-tree-4,ddd0013,rop_top,clock tree and setup repair (slow corner; leaf gates of 16 within 12 um),-53.9,-2917,-61.6,,,
 top-grt-6,b3ebd81,rop_top,global route with hold chains (20 ps margin; FF hold 0.0),-86.5,-18887,1.4,0,,
 top-route-6,b3ebd81,rop_top,detailed route (first of up to twelve passes),,,,,20775,
@@ -79,7 +79,7 @@ top-cts-cce86e0,cce86e0,rop_top,tree repair (worst: retire2_valid to the idle co
 top-grt-cce86e0,cce86e0,rop_top,global route with hold repair (1796 s; worst: report count to the append tail in the overlap queue),-76.9,-11771.8,7.7,0,,48095
 top-route-cce86e0,cce86e0,rop_top,detailed route (8593 s; seven passes; the last markers on leaf clock nets),,,,,10,
 slice-signoff-18,bbe2d45,rop_slice,sign-off of the slice with the bench of the port coupling scenario (28 checks PASS; one core beside the top's ECO; 6360 s),15.8,0,6.4,,0,
-top-fill-cce86e0,459aac7,rop_top,fill stage: ECO of 1049 SLVT swaps and 775 hold buffers (10268 s; route clean in eight passes); final files: setup at SS, hold at FF,1.1,0.0,3.2,,0,48174
+top-fill-cce86e0,459aac7,rop_top,"fill stage: ECO of 1049 SLVT swaps and 775 hold buffers (10268 s; route clean in eight passes); final files: setup at SS, hold at FF",1.1,0.0,3.2,,0,48174
 top-signoff-cce86e0,459aac7,rop_top,sign-off of the layout of cce86e0 (--record; 26 passed; failed: size 42284 logic cells against 42000; exceptions: the false path through the reset synchronizer matches no path; levels: the checkout's RTL changed during the run),1.1,0,3.2,,0,8057
 top-place-4142c0e,4142c0e,rop_top,placement and resize (order records without their own slice's bits; 41750 synthesized cells besides buffers and ties),-11.6,-11.6,,,,47607
 top-cts-4142c0e,4142c0e,rop_top,tree repair (worst: raster_valid to the idle counter),-78.0,-5169.0,,,,47926
