@@ -17,6 +17,8 @@ load_design $results/5_1_grt.odb $::env(SDC)
 # reported here, and the fill stage's ECO routes the marked nets again.
 set route_last_iteration 6
 source flow/top/route_priority.tcl
+source flow/top/htree_guides.tcl
+htree_straighten_guides [route_htree_nets]
 set lowered [route_lower_clock_nets]
 detailed_route -output_drc $results/5_2_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $route_last_iteration -verbose 1
