@@ -141,3 +141,34 @@ and the stage does not check its guides' layers, so the fault was first
 seen after the detailed route. The priority of ``e92151a`` cannot mend
 guides on the wrong layers; whether it keeps the H-tree on its guides' M6
 and M7 where they have them cannot be told from this route alone.
+
+Fill stage on that route, stopped
+---------------------------------
+
+``make top-final`` went on into the fill stage (flow of ``e92151a``). Its
+plan, from the extracted route at SS: 496 endpoints failing setup (-86.2
+ps, TNS -14,603.0 ps) and hold at FF -5.3 ps; nine rounds of SLVT swaps
+(1,251 cells) brought setup to +5.5 ps with every ``rst_n`` path inside
+its bound; the hold plan put buffers on 440 pins and 17 on branches; the
+clock slew plan found no net above 57 ps at TT. 3,589 signal nets lost
+their wires for the ECO's route. That route read 17,470 markers after its
+first pass and 8,210 after its second, and stopped in its third with
+DRT-1231 on two scan inputs (``u_overlap_queue.tail_q[86]`` and
+``u_overlap_queue.head_q[271]``, both ``SI``). The stage took their nets'
+wires off, as it does after such a stop, and began the route again. That
+second attempt was stopped by hand after a few minutes, because the
+layout carries the H-tree fault above and a new detailed route was to
+replace it. The two stops' logs stay in the build folder, so the next fill
+stage in it takes those two nets' wires off from the start (``EARLIER
+STOPS`` in ``flow/top/eco_fill.tcl``).
+
+Detailed route with the H-tree's guides
+---------------------------------------
+
+The flow of ``d5f3bab`` rewrites, before the detailed route, the guides of
+each H-tree net that runs off M6 and M7 for more than one routing cell
+(``flow/top/htree_guides.tcl``). On this global route it rewrites
+``clknet_htree_root``, ``clknet_htree_slice0_drive`` and
+``clknet_htree_slice1_drive``. ``make build/rop_top/5_2_route.odb`` was
+started again from the same global route with that flow, fourteen
+threads; it had not finished when these records were written.
