@@ -29,9 +29,13 @@ against 42,000, and the SDC's false path through the reset synchronizer
 matches no path. Main since drops that false path (664327d; on the same
 layout the sign-off's exception checks then pass) and the order
 records' bits that never leave zero (15b7e1c), which brings the netlist to
-41,750 such cells; that top has not been laid out past global route
-(`runs/top_layout_4142c0e.rst`: no overflow, setup -79.7 ps, and `rst_n`
-to `retire1_ready` -4.7 ps, before the ECO). What was measured:
+41,750 such cells. That top (4142c0e) reached global route with no
+overflow, setup -79.7 ps and `rst_n` to `retire1_ready` -4.7 ps before the
+ECO, and a detailed route (17 markers left), on which the H-tree rule
+failed on three nets whose global route guides already ran on M4 and M5;
+its fill stage was stopped, and main's flow now rewrites such guides
+before the detailed route (d5f3bab), whose route of the same global route
+was not finished (`runs/top_layout_4142c0e.rst`). What was measured:
 
 | target | limit | main | run |
 |---|---|---|---|
@@ -45,6 +49,7 @@ to `retire1_ready` -4.7 ps, before the ECO). What was measured:
 | top's synthesized cells, buffers and ties aside | at most 42,000 (1.5 times the planned 28,000) | 42,284 at cce86e0, missed; 41,750 at 15b7e1c, not laid out | top sign-off (`size`) of the layout of cce86e0; `stat` of the synthesis of 15b7e1c |
 | top's timing, clock and cells on its layout | as in the release table below | setup +1.1 ps at SS, hold +3.2 ps at FF (sign-off and flat, both modes); insertion 489.8 / 323.5 ps, skew 77.5 / 65.5 ps, tap spread 11.4 / 7.0 ps (SS / FF); clock slew 38.2 ps at TT; IR drop 1.98% (VDD) and 1.94% (VSS); SLVT 5.09%, hold buffers 2.18%; scan flush 16 of 16 chains; idle power 6.1% (1.993 of 32.503 mW, an estimate) | top sign-off of the layout of cce86e0 (flow of 459aac7); `make check-flat-timing check-clock check-cell-mix check-scan-flush check-idle-power` on it |
 | H-tree on M6 and M7, top of cce86e0 | M6 and M7 | missed: one branch (`clknet_htree_slice2_middle`) runs 3.72 um on M4 and 0.36 um on M5 away from its pins; 274.6 um on M6, 302.4 um on M7 | `make check-floorplan-top` on the layout of cce86e0 |
+| H-tree on M6 and M7, detailed route of 4142c0e | M6 and M7 | missed on four nets: `clknet_htree_root` 34.68 um on M5, `clknet_htree_slice0_drive` 35.00 um on M4 and 13.27 um on M5, `clknet_htree_slice1_drive` 28.81 um on M4 and 4.44 um on M5, `clknet_htree_slice2_drive` 0.15 um on M5; 211.7 um on M6, 284.1 um on M7 | `scripts/check_floorplan.tcl` on that route's database (flow of e92151a), `runs/top_layout_4142c0e.rst` |
 | sign-off | SIGNOFF PASS | slice PASS (28 checks) at 23ddf1e, again with the bench of c26fa40, and again at bbe2d45 with the bench of 72adea2 (setup +15.8 ps, hold +6.4 ps at FF, the same figures); top of cce86e0 FAIL, 26 checks passed, `size` and `exceptions` failed (and `levels`, because the checkout's RTL was edited during the run; it passed alone afterwards) | slice: `runs/signoff.csv`; top: `runs/top_layout_cce86e0.rst` |
 
 Release 1.0 is commit f8bf0aa, tagged `v1.0`: a clean checkout built from
@@ -118,11 +123,16 @@ Open:
   machine that takes about seven and a half hours from synthesis to
   sign-off (detailed route 8,593 s, the fill stage with its ECO 10,268 s,
   sign-off about 50 minutes), more than a session holds before landing.
-  Its detailed route also took one H-tree branch off M6 for 3.72 um on M4,
-  which the floorplan rules fail (`runs/top_layout_cce86e0.rst`, Own
-  checks); the cause was not found, and the next route has to be checked
-  for it. Until the top signs off, release 1.0 is the signed-off layout,
-  and it has neither the append order nor the direct `rst_n` gating.
+  The H-tree rule failed on both layouts since the release: on cce86e0 the
+  detailed route took one branch 3.72 um onto M4 where a leaf clock net
+  and a signal net held its M6 track, and on 4142c0e the global route
+  itself stepped three nets over M4 and M5 (`runs/top_layout_4142c0e.rst`,
+  Detailed route). Main's flow gives the H-tree alone the router's clock
+  priority (e92151a) and rewrites off-layer H-tree guides (d5f3bab); the
+  route with both has not been finished or checked. Why the global route
+  does not hold the H-tree to M6 and M7 there was not found. Until the
+  top signs off, release 1.0 is the signed-off layout, and it has neither
+  the append order nor the direct `rst_n` gating.
 - Requirement 7 is missed for a non-colliding retire that comes 1 to 5
   edges after its raster transfer: the fence holds it until its quad
   settles and sends it on the slice path, so it is granted at n + 13 to
