@@ -134,8 +134,11 @@ guides: ``clknet_htree_root`` 39.9 um on M5, ``clknet_htree_slice0_drive``
 M4 and 25.7 um on M5, while the other 15 nets keep to M6 and M7 beyond
 their pin stacks. So ``set_routing_layers -clock M6-M7`` does not bind
 those nets in this global route. That route ran 13 extra iterations to
-remove overflow (6 on ``cce86e0``), and it ended with none; which step of
-the global router moves the nets was not found. The H-tree's buffers are
+remove overflow (6 on ``cce86e0``), and it ended with none. The same run
+with ``-congestion_iterations 0 -allow_congestion`` (so with overflow left,
+631,302 um) kept all 18 nets on M6 and M7 beyond their pin stacks, so it
+is the global router's iterations that remove overflow that take these
+nets off the clock layers. The H-tree's buffers are
 where the tree stage put them (``4_1_cts.odb`` and ``5_1_grt.odb`` agree),
 and the stage does not check its guides' layers, so the fault was first
 seen after the detailed route. The priority of ``e92151a`` cannot mend

@@ -129,8 +129,9 @@ Open:
   itself stepped three nets over M4 and M5 (`runs/top_layout_4142c0e.rst`,
   Detailed route). Main's flow gives the H-tree alone the router's clock
   priority (e92151a) and rewrites off-layer H-tree guides (d5f3bab); the
-  route with both has not been finished or checked. Why the global route
-  does not hold the H-tree to M6 and M7 there was not found. Until the
+  route with both has not been finished or checked. The global router's
+  iterations that remove overflow are what take the H-tree off M6 and M7
+  (a trial without them kept it there). Until the
   top signs off, release 1.0 is the signed-off layout, and it has neither
   the append order nor the direct `rst_n` gating.
 - Requirement 7 is missed for a non-colliding retire that comes 1 to 5
