@@ -76,7 +76,7 @@ $(eval $(call top_stage,4_1_tree,flow/top/clock_tree.tcl,$(TOP)/3_4_detail.odb,f
 $(eval $(call top_stage,4_1_cts,flow/top/tree_repair.tcl,$(TOP)/4_1_tree.odb,flow/top/clock_procs.tcl))
 $(eval $(call top_stage,5_1_grt,flow/top/global_route.tcl,$(TOP)/4_1_cts.odb,flow/top/hold_repair.tcl flow/top/clock_procs.tcl $(TOP_FF_VIEW)))
 $(eval $(call top_stage,5_2_route,flow/top/detail_route.tcl,$(TOP)/5_1_grt.odb,flow/top/route_priority.tcl flow/top/htree_guides.tcl))
-$(eval $(call top_stage,5_3_fill,flow/top/eco_fill.tcl,$(TOP)/5_2_route.odb,flow/top/eco_plan.tcl flow/top/clock_slew_plan.tcl flow/top/eco_route.tcl flow/top/route_priority.tcl flow/top/hold_repair.tcl flow/top/hold_branches.tcl $(SLICE)/rop_slice_TT.lib $(TOP_FF_VIEW)))
+$(eval $(call top_stage,5_3_fill,flow/top/eco_fill.tcl,$(TOP)/5_2_route.odb,flow/top/eco_plan.tcl flow/top/clock_slew_plan.tcl flow/top/eco_route.tcl flow/top/route_priority.tcl flow/top/htree_guides.tcl flow/top/htree_mend.tcl flow/top/hold_repair.tcl flow/top/hold_branches.tcl $(SLICE)/rop_slice_TT.lib $(TOP_FF_VIEW)))
 
 # The stages that load the fast corner need the slice's fast view, and the
 # final files every corner's; the placement stages read the slow view alone.

@@ -241,6 +241,14 @@ if {[llength $removals] > 0 || [dict size $plan] > 0 || [llength $marked_nets] >
   puts "Signal nets whose wires were taken off for the ECO's route: $destroyed"
 }
 
+# H-TREE MEND
+# After the ECO's global route, so that its guides stay as written here
+# (htree_mend.tcl).
+source flow/top/route_priority.tcl
+source flow/top/htree_guides.tcl
+source flow/top/htree_mend.tcl
+htree_mend_routes [route_htree_nets]
+
 # ECO ROUTE
 # Only the nets above are routed again; every other wire stays as the route
 # stage left it. Until 904e9d4 the ECO took the wires off every signal net
