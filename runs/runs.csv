@@ -85,3 +85,4 @@ top-place-4142c0e,4142c0e,rop_top,placement and resize (order records without th
 top-cts-4142c0e,4142c0e,rop_top,tree repair (worst: raster_valid to the idle counter),-78.0,-5169.0,,,,47926
 top-grt-4142c0e,4142c0e,rop_top,global route with hold repair (2526 s; worst: a retire probe register to a fence entry's parked handle; rst_n to retire1_ready -4.7 ps),-79.7,-17663.2,1.8,0,,48058
 top-route-4142c0e,e92151a,rop_top,detailed route of the top of 4142c0e (9552 s; 17 markers after seven passes; H-tree rule fails: four nets off M6 and M7 from the global route guides),,,,,17,
+top-route2-4142c0e,d5f3bab,rop_top,detailed route of the top of 4142c0e with the H-tree guides rewritten (9570 s; 18 markers after seven passes; H-tree rule fails on one net: a 0.15 um M5 jog of the slice 2 drive net),,,,,18,

@@ -172,6 +172,46 @@ The flow of ``d5f3bab`` rewrites, before the detailed route, the guides of
 each H-tree net that runs off M6 and M7 for more than one routing cell
 (``flow/top/htree_guides.tcl``). On this global route it rewrites
 ``clknet_htree_root``, ``clknet_htree_slice0_drive`` and
-``clknet_htree_slice1_drive``. ``make build/rop_top/5_2_route.odb`` was
-started again from the same global route with that flow, fourteen
-threads; it had not finished when these records were written.
+``clknet_htree_slice1_drive``. ``make build/rop_top/5_2_route.odb`` ran
+again from the same global route with that flow, fourteen threads:
+9,570 s, peak 27.2 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Markers, 4142c0e with d5f3bab
+     - 17,849
+     - 3,383
+     - 2,332
+     - 158
+     - 24
+     - 18
+     - 18
+
+``scripts/check_floorplan.tcl`` on that ``5_2_route.odb`` (``CHECK_DB``,
+one thread) reads, for the 18 H-tree nets, 278.0 um on M6, 317.6 um on M7,
+4.7 um on M4 and 2.5 um on M5, and 17.28 um off M6 and M7 within 1.5 um of
+the pins. The three rewritten nets keep to M6 and M7. The rule still
+fails on one net: ``clknet_htree_slice2_drive`` has 0.15 um on M5 and two
+vias at x = 89.05, y = 116.7 um. Its two pins share the row y = 124.5 um
+(x = 79.0 and 119.7 um), where an M6 supply strap of the spine grid
+(``flow/top/pdn.tcl``) takes most of the routing cell's M6 tracks; its
+guides, all on M6 and M7, step down 8 um from that row and up again, and
+the router moved from one M6 track to the next through M5 once, at a
+place where its guide held M6 alone. The rewrite of ``d5f3bab`` looks at
+guide layers only, so it left this net as it was.
+
+The fill stage of ``a78def4`` mends such a net on the routed database
+(``flow/top/htree_mend.tcl``): an H-tree net with wire or vias off M6 and
+M7 farther than 1.5 um from its pins loses its wire and gets pin stacks
+and, between its pins, M6 and M7 over a band five routing cells wide, and
+the ECO route routes it again. Run by itself on this ``5_2_route.odb``
+(two threads, not saved) it picks ``clknet_htree_slice2_drive`` alone.
