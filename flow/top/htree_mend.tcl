@@ -14,8 +14,10 @@
 # row. With both clock layers in every cell of the band, the router can
 # change tracks through M7 and the band passes beside the strap. The ECO
 # route (eco_route.tcl) then routes the net with the H-tree's priority.
-# Nets with more than two pins are not mended; the stage fails if one of
-# them needs it.
+# A net that the ECO's edits took the wire off gets the same guides. Nets
+# with more than two pins are not mended; the stage fails if one of them
+# has such a wire, and without a wire their guides are rewritten as in the
+# route stage (htree_guides.tcl) where they run off M6 and M7.
 
 set htree_mend_reach 1.5
 set htree_mend_band 2
@@ -31,9 +33,6 @@ proc htree_mend_faults {net} {
       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   }
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    stage_fail "H-tree net [$net getName] has no wire"
-  }
   set faults {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -92,14 +91,27 @@ proc htree_mend_routes {nets} {
   }
   set die [[ord::get_db_block] getDieArea]
   set mended {}
+  set unrouted {}
   foreach net $nets {
-    set faults [htree_mend_faults $net]
-    if {[llength $faults] == 0} {
-      continue
-    }
-    puts "H-tree net [$net getName] has wire or vias on [join $faults {, }] beyond $::htree_mend_reach um of its pins"
-    if {[$net getITermCount] + [$net getBTermCount] != 2} {
-      stage_fail "H-tree net [$net getName] runs off M6 and M7 and has more than two pins"
+    set two_pins [expr {[$net getITermCount] + [$net getBTermCount] == 2}]
+    if {[$net getWire] eq "NULL"} {
+      # A net that the ECO's edits took the wire off (a tree cell beside a
+      # new buffer): with two pins it gets the band too, with more its
+      # guides are rewritten as in the route stage where they run off.
+      puts "H-tree net [$net getName] has no wire after the ECO's edits"
+      if {!$two_pins} {
+        lappend unrouted $net
+        continue
+      }
+    } else {
+      set faults [htree_mend_faults $net]
+      if {[llength $faults] == 0} {
+        continue
+      }
+      puts "H-tree net [$net getName] has wire or vias on [join $faults {, }] beyond $::htree_mend_reach um of its pins"
+      if {!$two_pins} {
+        stage_fail "H-tree net [$net getName] runs off M6 and M7 and has more than two pins"
+      }
     }
     # The pins' routing cells, from the global route's guides
     set pins {}
@@ -117,7 +129,9 @@ proc htree_mend_routes {nets} {
     lassign [lindex $pins 1] bx0 by0 bx1 by1
     set cell [expr {max($ax1 - $ax0, $ay1 - $ay0)}]
     set band [expr {$::htree_mend_band * $cell}]
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     $net clearGuides
     foreach pin $pins {
       lassign $pin x0 y0 x1 y1
@@ -147,5 +161,8 @@ proc htree_mend_routes {nets} {
     lappend mended [$net getName]
   }
   puts "H-tree nets mended for the ECO route: [llength $mended] [lsort $mended]"
+  if {[llength $unrouted] > 0} {
+    lappend mended {*}[htree_straighten_guides $unrouted]
+  }
   return $mended
 }
