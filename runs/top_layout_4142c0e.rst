@@ -215,3 +215,32 @@ M7 farther than 1.5 um from its pins loses its wire and gets pin stacks
 and, between its pins, M6 and M7 over a band five routing cells wide, and
 the ECO route routes it again. Run by itself on this ``5_2_route.odb``
 (two threads, not saved) it picks ``clknet_htree_slice2_drive`` alone.
+
+Fill stage with the H-tree mend
+-------------------------------
+
+``make top-final`` ran on into the fill stage from that route, in a
+worktree of ``e51105e`` on the same build folder, fourteen threads for the
+ECO route. A first start with the mend of ``a78def4`` stopped before its
+route: the ECO's edits had taken the wire off ``clknet_htree_centre``
+(a tree cell beside a new hold buffer), and the mend failed on a net
+without a wire. ``e51105e`` mends such nets too, and the stage was
+started again.
+
+Plan, from the extracted route: setup -88.2 ps (TNS -15,130.2 ps, 505
+endpoints) at SS and hold -4.0 ps at FF; nine rounds of SLVT swaps (1,249
+cells) and five slew swaps brought setup to +5.8 ps at SS; the hold plan
+put buffers on 420 pins and 16 on branches (455 buffers in all); the clock
+slew plan found no net above 57 ps at TT. 3,462 signal nets lost their
+wires, among them those of the two scan inputs at which the stopped fill
+above had stopped. The mend then took the wire off
+``clknet_htree_slice2_drive`` for its M5 jog and gave band guides to it
+and to the two other two-pin H-tree nets that the edits had taken the
+wires off (``clknet_htree_slice1_drive`` and slice 1's gated clock); the
+centre net, with six pins, kept its global route guides, all on M6 and M7.
+
+The ECO route read 17,169 markers after its first pass and 8,120 after its
+second, and stopped in its third with DRT-1231 on a pin of a net that the
+ECO had not touched (``u_grant_merge.slice_q[257]``, ``D``). The stage took
+that net's wire off and began the route again, as it does after such a
+stop; that second attempt was running when these records were written.
