@@ -32,10 +32,14 @@ records' bits that never leave zero (15b7e1c), which brings the netlist to
 41,750 such cells. That top (4142c0e) reached global route with no
 overflow, setup -79.7 ps and `rst_n` to `retire1_ready` -4.7 ps before the
 ECO, and a detailed route (17 markers left), on which the H-tree rule
-failed on three nets whose global route guides already ran on M4 and M5;
-its fill stage was stopped, and main's flow now rewrites such guides
-before the detailed route (d5f3bab), whose route of the same global route
-was not finished (`runs/top_layout_4142c0e.rst`). What was measured:
+failed on four nets, three of them because their global route guides
+already ran on M4 and M5. Main's flow rewrites such guides before the
+detailed route (d5f3bab); the route of the same global route with it left
+18 markers and one H-tree net with a 0.15 um M5 jog, which the fill stage
+now takes up again with guides on M6 and M7 alone (a78def4, e51105e). That
+fill stage's ECO route stopped once at a pin without access point and was
+running again when this was written (`runs/top_layout_4142c0e.rst`). What
+was measured:
 
 | target | limit | main | run |
 |---|---|---|---|
@@ -50,7 +54,8 @@ was not finished (`runs/top_layout_4142c0e.rst`). What was measured:
 | top's timing, clock and cells on its layout | as in the release table below | setup +1.1 ps at SS, hold +3.2 ps at FF (sign-off and flat, both modes); insertion 489.8 / 323.5 ps, skew 77.5 / 65.5 ps, tap spread 11.4 / 7.0 ps (SS / FF); clock slew 38.2 ps at TT; IR drop 1.98% (VDD) and 1.94% (VSS); SLVT 5.09%, hold buffers 2.18%; scan flush 16 of 16 chains; idle power 6.1% (1.993 of 32.503 mW, an estimate) | top sign-off of the layout of cce86e0 (flow of 459aac7); `make check-flat-timing check-clock check-cell-mix check-scan-flush check-idle-power` on it |
 | H-tree on M6 and M7, top of cce86e0 | M6 and M7 | missed: one branch (`clknet_htree_slice2_middle`) runs 3.72 um on M4 and 0.36 um on M5 away from its pins; 274.6 um on M6, 302.4 um on M7 | `make check-floorplan-top` on the layout of cce86e0 |
 | H-tree on M6 and M7, detailed route of 4142c0e | M6 and M7 | missed on four nets: `clknet_htree_root` 34.68 um on M5, `clknet_htree_slice0_drive` 35.00 um on M4 and 13.27 um on M5, `clknet_htree_slice1_drive` 28.81 um on M4 and 4.44 um on M5, `clknet_htree_slice2_drive` 0.15 um on M5; 211.7 um on M6, 284.1 um on M7 | `scripts/check_floorplan.tcl` on that route's database (flow of e92151a), `runs/top_layout_4142c0e.rst` |
-| sign-off | SIGNOFF PASS | slice PASS (28 checks) at 23ddf1e, again with the bench of c26fa40, and again at bbe2d45 with the bench of 72adea2 (setup +15.8 ps, hold +6.4 ps at FF, the same figures); top of cce86e0 FAIL, 26 checks passed, `size` and `exceptions` failed (and `levels`, because the checkout's RTL was edited during the run; it passed alone afterwards) | slice: `runs/signoff.csv`; top: `runs/top_layout_cce86e0.rst` |
+| H-tree on M6 and M7, detailed route of 4142c0e with the guides rewritten | M6 and M7 | missed on one net: `clknet_htree_slice2_drive` 0.15 um on M5 and two vias; 278.0 um on M6, 317.6 um on M7 | `scripts/check_floorplan.tcl` on that route's database (flow of d5f3bab), `runs/top_layout_4142c0e.rst` |
+| sign-off | SIGNOFF PASS | slice PASS (28 checks) at 23ddf1e, again with the bench of c26fa40, again at bbe2d45 with the bench of 72adea2, and again at e51105e (setup +15.8 ps, hold +6.4 ps at FF, the same figures); top of cce86e0 FAIL, 26 checks passed, `size` and `exceptions` failed (and `levels`, because the checkout's RTL was edited during the run; it passed alone afterwards) | slice: `runs/signoff.csv`; top: `runs/top_layout_cce86e0.rst` |
 
 Release 1.0 is commit f8bf0aa, tagged `v1.0`: a clean checkout built from
 an empty build folder on one machine (`make -j 2 signoff
@@ -128,10 +133,16 @@ Open:
   and a signal net held its M6 track, and on 4142c0e the global route
   itself stepped three nets over M4 and M5 (`runs/top_layout_4142c0e.rst`,
   Detailed route). Main's flow gives the H-tree alone the router's clock
-  priority (e92151a) and rewrites off-layer H-tree guides (d5f3bab); the
-  route with both has not been finished or checked. The global router's
+  priority (e92151a), rewrites off-layer H-tree guides (d5f3bab), and
+  in the fill stage routes again, on M6 and M7 guides, any H-tree net left
+  off those layers or without a wire (a78def4, e51105e). The route with
+  the first two left one 0.15 um M5 jog; the fill stage with the third had
+  not finished when this was written. The global router's
   iterations that remove overflow are what take the H-tree off M6 and M7
-  (a trial without them kept it there). Until the
+  (a trial without them kept it there), and the global route stage does
+  not check its H-tree guides' layers. The ECO route stops at times at a
+  pin without access point (DRT-1231) on a net that the ECO did not touch,
+  and each such stop costs a new route of about 2.5 hours. Until the
   top signs off, release 1.0 is the signed-off layout, and it has neither
   the append order nor the direct `rst_n` gating.
 - Requirement 7 is missed for a non-colliding retire that comes 1 to 5
