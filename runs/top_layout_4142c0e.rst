@@ -246,15 +246,17 @@ that net's wire off and began the route again, as it does after such a
 stop. The second attempt read 17,172 and 8,120 markers after its first
 two passes (about 38 and 30 minutes) and stopped in its third pass in the
 same way at another untouched pin (``u_retire_in.g_port[1].entry_q[5]``,
-``SI``). A third attempt, with that net's wire off too, was started at
-02:34 and was running when these records were written; with passes as
-long as on ``cce86e0`` it ends after the time left for landing this
-work, so the layout's sign-off is not in these records.
+``SI``). The third attempt, with that net's wire off too, read 17,167 and
+8,122 markers and stopped in its third pass at a third untouched pin
+(``u_retire_in.g_port[1].g_queue[2].entry_q[32]``, ``D``). The fourth and
+last attempt that the stage allows was started at 04:14 and ends after
+the time left for landing this work, so the layout's final files and
+sign-off are not in these records.
 
-The four pins at which the ECO routes on this top stopped are all scan
+The five pins at which the ECO routes on this top stopped are all scan
 flops' (``SDFHx1``) data or scan inputs, on nets that the ECO did not
-touch. In the edited database of the third attempt, the two of this fill
-stage lie 0.9 um and 1.6 um from the nearest new hold buffer, outside the
+touch. In the edited database of the third attempt, the first two of this
+fill stage lie 0.9 um and 1.6 um from the nearest new hold buffer, outside the
 reach (0.3 um in the cell's row and the rows beside it) within which the
 stage takes the neighbours' wires off; the two of the stopped fill lay on
 another route, so their distances here say nothing. Why the router finds

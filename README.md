@@ -37,9 +37,9 @@ already ran on M4 and M5. Main's flow rewrites such guides before the
 detailed route (d5f3bab); the route of the same global route with it left
 18 markers and one H-tree net with a 0.15 um M5 jog, which the fill stage
 now takes up again with guides on M6 and M7 alone (a78def4, e51105e). That
-fill stage's ECO route stopped twice at a pin without access point, each
-time in its third pass, and its third attempt was running when this was
-written (`runs/top_layout_4142c0e.rst`), so the top of main is not signed
+fill stage's ECO route stopped three times at a pin without access point,
+each time in its third pass, and its fourth and last attempt was running
+when this was written (`runs/top_layout_4142c0e.rst`), so the top of main is not signed
 off. What was measured:
 
 | target | limit | main | run |
@@ -138,13 +138,13 @@ Open:
   in the fill stage routes again, on M6 and M7 guides, any H-tree net left
   off those layers or without a wire (a78def4, e51105e). The route with
   the first two left one 0.15 um M5 jog; the fill stage with the third had
-  not finished when this was written, after two stops of its ECO route. The global router's
+  not finished when this was written, after three stops of its ECO route. The global router's
   iterations that remove overflow are what take the H-tree off M6 and M7
   (a trial without them kept it there), and the global route stage does
   not check its H-tree guides' layers. The ECO route stops at times at a
   pin without access point (DRT-1231) on a net that the ECO did not touch,
   and each such stop costs a new route of about 2.5 hours: on 4142c0e
-  four stops so far, all at scan flops' data or scan inputs, each in the
+  five stops so far, all at scan flops' data or scan inputs, each in the
   route's third pass, and why there was not found. Until the
   top signs off, release 1.0 is the signed-off layout, and it has neither
   the append order nor the direct `rst_n` gating.
